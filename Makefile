@@ -89,6 +89,60 @@ slice-image: slice-place
 	$(PYTHON_EXE) flow/common/image.py $(SLICE_BUILD)/lsic_slice_placed.txt $(SLICE_BUILD)/lsic_slice_placed.png
 
 # ===================================================================
+# Slice flow, clock tree to GDS
+# ===================================================================
+
+SLICE_CTS_INPUTS   := flow/lsic_slice/cts.mk flow/lsic_slice/pre_cts.tcl flow/lsic_slice/post_cts.tcl
+SLICE_GRT_INPUTS   := flow/lsic_slice/route.mk flow/lsic_slice/pre_grt.tcl
+
+slice_cts_key   := $(call content_key,$(SLICE_CTS_INPUTS),$(slice_place_key))
+slice_grt_key   := $(call content_key,$(SLICE_GRT_INPUTS),$(slice_cts_key))
+slice_route_key := $(call content_key,/dev/null,route $(slice_grt_key))
+slice_eco_key   := $(call content_key,flow/common/hold_eco.tcl,$(slice_route_key))
+slice_final_key := $(call content_key,/dev/null,final $(slice_eco_key))
+
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final
+slice-cts:   $(SLICE_STAMPS)/cts-$(slice_cts_key)
+slice-grt:   $(SLICE_STAMPS)/grt-$(slice_grt_key)
+slice-route: $(SLICE_STAMPS)/route-$(slice_route_key)
+slice-eco:   $(SLICE_STAMPS)/eco-$(slice_eco_key)
+slice-final: $(SLICE_STAMPS)/final-$(slice_final_key)
+
+$(SLICE_STAMPS)/cts-$(slice_cts_key): $(SLICE_STAMPS)/place-$(slice_place_key)
+	rm -f $(SLICE_STAMPS)/cts-*
+	$(SLICE_ORFS) clean_cts
+	$(SLICE_ORFS) do-cts
+	touch $@
+
+# Global route with timing repair on its parasitics
+$(SLICE_STAMPS)/grt-$(slice_grt_key): $(SLICE_STAMPS)/cts-$(slice_cts_key)
+	rm -f $(SLICE_STAMPS)/grt-*
+	$(SLICE_ORFS) clean_route
+	$(SLICE_ORFS) do-grt
+	touch $@
+
+# Detailed route and fill cells
+$(SLICE_STAMPS)/route-$(slice_route_key): $(SLICE_STAMPS)/grt-$(slice_grt_key)
+	rm -f $(SLICE_STAMPS)/route-*
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Hold repair on the routed slice; the routed database before it stays
+# as 5_3_fillcell.odb.
+$(SLICE_STAMPS)/eco-$(slice_eco_key): $(SLICE_STAMPS)/route-$(slice_route_key)
+	rm -f $(SLICE_STAMPS)/eco-*
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
+	rm -f $(SLICE_RESULTS)/6_*
+	touch $@
+
+$(SLICE_STAMPS)/final-$(slice_final_key): $(SLICE_STAMPS)/eco-$(slice_eco_key)
+	rm -f $(SLICE_STAMPS)/final-*
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+	touch $@
+
+# ===================================================================
 # Early sign-off of the placed slice
 # ===================================================================
 

@@ -71,6 +71,25 @@ proc remove_ties {net} {
 # layers can leave a long row with no horizontal track across it, while
 # the top layer still crosses them vertically.
 
+# Payloads of {payload x y} items in the serpentine.
+proc serpentine {items band_width} {
+    set bands [dict create]
+    foreach item $items {
+        dict lappend bands [expr {int([lindex $item 1] / $band_width)}] $item
+    }
+    set order {}
+    set southward 0
+    foreach band [lsort -integer [dict keys $bands]] {
+        set column [lsort -real -index 2 [dict get $bands $band]]
+        if {$southward} {
+            set column [lreverse $column]
+        }
+        lappend order {*}[lmap item $column {lindex $item 0}]
+        set southward [expr {!$southward}]
+    }
+    return $order
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -82,27 +101,38 @@ if {[llength $flops] < $chains} {
     utl::error FLW 7030 "scan stitch: [llength $flops] scan flip-flops for $chains chains"
 }
 
+# Once the clock tree is built, the chains are stitched again leaf by
+# leaf. Flip-flops on one leaf net see almost the same clock, so the
+# shift path between them needs no hold buffer, while neighbouring
+# leaves can differ by 100 ps. The leaves follow the serpentine by
+# their centres.
 set band_width 5.0
-set bands [dict create]
-foreach flop $flops {
-    dict lappend bands [expr {int([lindex $flop 1] / $band_width)}] $flop
-}
-set order {}
-set southward 0
-foreach band [lsort -integer [dict keys $bands]] {
-    set column [lsort -real -index 2 [dict get $bands $band]]
-    if {$southward} {
-        set column [lreverse $column]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set leaves [dict create]
+    foreach flop $flops {
+        dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
     }
-    lappend order {*}[lmap flop $column {lindex $flop 0}]
-    set southward [expr {!$southward}]
+    set groups {}
+    dict for {leaf members} $leaves {
+        set x [tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]]
+        set y [tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]]
+        lappend groups [list $members [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set order {}
+    foreach members [serpentine $groups $band_width] {
+        lappend order {*}[serpentine $members $band_width]
+    }
+    puts "Scan stitch: [llength $flops] flip-flops on [dict size $leaves] clock leaves"
+} else {
+    set order [serpentine $flops $band_width]
 }
 
 # ===================================================================
 # Chains
 # ===================================================================
 
-set total [llength $order]
+set total   [llength $order]
+set vacated {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last  [expr {($chain + 1) * $total / $chains - 1}]
@@ -110,10 +140,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     for {set position $first} {$position <= $last} {incr position} {
         set flop [lindex $order $position]
         set si   [$flop findITerm SI]
+        lappend vacated [[$si getNet] getName]
         $si disconnect
         $si connect $net
         set net [[$flop findITerm QN] getNet]
     }
     [port_driver_input "scan_out\[$chain\]"] connect $net
     puts "Scan chain $chain: [expr {$last - $first + 1}] flip-flops"
+}
+
+# A buffer that drove only scan inputs of the earlier order is left
+# without a load: remove it, and the buffers before it that then drive
+# nothing.
+set removed 0
+foreach name [lsort -unique $vacated] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+}
+if {$removed} {
+    puts "Scan stitch: removed $removed buffers left without a load"
 }

@@ -10,3 +10,5 @@ include $(PROJECT)/flow/common/asap7.mk
 include $(PROJECT)/flow/lsic_slice/synth.mk
 include $(PROJECT)/flow/lsic_slice/floorplan.mk
 include $(PROJECT)/flow/lsic_slice/place.mk
+include $(PROJECT)/flow/lsic_slice/cts.mk
+include $(PROJECT)/flow/lsic_slice/route.mk

@@ -1,0 +1,81 @@
+# -------------------------------------------------------------------
+# hold_eco.tcl  Hold repair on the routed database, then reroute
+# -------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+# The port budgets count from the mean clock arrival on the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# ===================================================================
+# Extracted parasitics
+# ===================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ===================================================================
+# Hold repair
+# ===================================================================
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# The platform bars the delay cells with its other fractional drives,
+# and one of them takes the place of about three buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+detailed_placement
+
+# Every net on a new, moved or resized cell loses its wires and is
+# routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Hold ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ===================================================================
+# Slack after the ECO
+# ===================================================================
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,17 @@
+# -------------------------------------------------------------------
+# pre_grt.tcl  Global route capacity and clock layers of the slice
+# -------------------------------------------------------------------
+
+# The platform takes 25 % off every layer's capacity. After the tree,
+# global route ended at 438 overflows with that, all at channel B's two
+# ends and over banks 1 and 2, at 55 % use of M2 and 71 % of M3. M4 and
+# M5 carry few pins in the slice, only the macro pins on M4. The
+# reduction is cut to 15 % on M2 and M3 and to 10 % on M4 and M5, and
+# the detailed router takes the local crowding.
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-M5 0.10
+
+# Clock leaves may use M2 and M3 as the signals do. Held to M4 and M5,
+# they took the horizontal tracks at the channel ends, where the fakeram
+# views leave no other way across.
+set_routing_layers -clock M2-M5
