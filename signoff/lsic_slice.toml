@@ -4,9 +4,9 @@ include = "signoff/lsic_slice.limits.toml"
 design  = "designs/lsic_slice.json"
 
 [files]
-synth = "build/lsic_slice/synth.v"
-odb   = "build/lsic_slice/final.odb"
-gds   = "build/lsic_slice/final.gds"
+synth = "build/lsic_slice/results/asap7/lsic_slice/base/1_2_yosys.v"
+odb   = "build/lsic_slice/results/asap7/lsic_slice/base/6_final.odb"
+gds   = "build/lsic_slice/results/asap7/lsic_slice/base/6_final.gds"
 
 # slice port budgets: one row-station register on the top side of every
 # port, 300 ps of each path outside the slice

@@ -8,9 +8,9 @@ design  = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
-synth = "build/lsic_top/synth.v"
-odb   = "build/lsic_top/final.odb"
-gds   = "build/lsic_top/final.gds"
+synth = "build/lsic_top/results/asap7/lsic_top/base/1_2_yosys.v"
+odb   = "build/lsic_top/results/asap7/lsic_top/base/6_final.odb"
+gds   = "build/lsic_top/results/asap7/lsic_top/base/6_final.gds"
 
 # scan, clock, reset and test ports in both modes, and every port in
 # shift mode, where the locked port budgets do not apply
@@ -33,7 +33,7 @@ sdc  = ["constraints/lsic_top.sdc"]
 [[macro]]
 name = "lsic_slice"
 lef  = "build/lsic_top/slice/lsic_slice.lef"
-gds  = "build/lsic_slice/final.gds"
+gds  = "build/lsic_slice/results/asap7/lsic_slice/base/6_final.gds"
 lib  = { slow = "build/lsic_top/slice/lsic_slice_slow.lib", typical = "build/lsic_top/slice/lsic_slice_typical.lib", fast = "build/lsic_top/slice/lsic_slice_fast.lib" }
 
 [[macro]]

@@ -72,8 +72,16 @@ read_sdc $::env(ABSTRACT_SDC)
 if {[llength [get_ports clk_core]] != 1} {
     utl::error FLW 7105 "slice abstract: no clk_core port"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics once the slice is routed, estimates before
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    if {![file exists $::env(ABSTRACT_SPEF)]} {
+        utl::error FLW 7106 "slice abstract: no parasitics in $::env(ABSTRACT_SPEF)"
+    }
+    read_spef $::env(ABSTRACT_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # The model holds the tree's latency once the clock port drives a
 # buffer, and never the clock source's.
