@@ -24,10 +24,15 @@ T6      top    placement       +235.5    0            -     462       -    223.6
 C1      slice  placement       +124.8    0            -     0         -    98.0 x 146.9      ci_c1.rst
 C2      top    placement       +225.4    0            -     464       -    230.4 x 654.5     ci_c1.rst
 C3      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
+S8      slice  global route    -         -            -132  0         -    98.0 x 146.9      slice_s8_route.rst
+C4      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
 flow on a clean clone of commit 43bbddc, with ``FILL_BUFFERS`` = 3 and the
 shared bank buses, and C2 the top's placement on the same clone at commit
 b045116. T2 to T5 are in the top's record. The top's WNS leaves
-out its scan group, which the record explains.
+out its scan group, which the record explains. S8 is the slice from
+synthesis through global route at commit c9ff839; its hold figure is
+with global-route parasitics and no repair at that stage. C4 is CI on a
+clean clone of commit f9ebda8: nine of nine steps passed.

@@ -41,6 +41,10 @@ Detailed route then stopped after 2.5 minutes:
    [ERROR DRT-0255] Maze Route cannot find path of net delaynet_3_clk_core
                     in worker of routeBox ( 71820 143640 ) ( 75810 146880 ).
 
-The failing box lies at the slice's north edge, at x = 72 to 76 um. Its
-cause is not yet found. The hold ECO stage, the final report, the GDS and
+The failing box lies at the slice's north edge, at x = 72 to 76 um,
+over the top of the translation macro ``u_xlate_way1`` (69.06 to 75.14 um
+wide, top at 145.76 um), which leaves 1.12 um to the die edge. The macro
+blocks M1 to M4, so nets there can only leave on M5. The macro must come
+down from the edge, or a routing keep-out must keep cells out of that
+strip; neither has been tried. The hold ECO stage, the final report, the GDS and
 the slice's sign-off run have not run.

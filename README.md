@@ -50,9 +50,16 @@ runs/README.rst. Bench and mutant figures come from the CI run C1 (commit
   boundaries (run C2).
 - The top's own logic synthesizes to 20,848 cells against the planned
   16,000, most of it the 32 event counters.
-- Clock trees, routing, GDS, hold at the fast corner, IR drop, DRC, LVS,
-  flat timing across both levels, the bus plan and the RTL freeze are not
-  done.
+- The slice flow runs through the clock tree and global route
+  (`make slice-grt`, no overflow, run S8). Its clock tree spreads 154 to
+  425 ps at the slow corner, hold reads -132 ps on 1,148 scan inputs with
+  global-route parasitics, and detailed routing stops with DRT-0255 over the
+  translation macro at the north edge (run S8). The hold ECO stage
+  (`make slice-eco`) is written but has not run.
+- The top's clock tree, routing, GDS, hold at the fast corner, IR drop,
+  DRC, LVS, flat timing across both levels, whole sign-off runs and the RTL
+  freeze are not done. The bus plan has its first version, from the placed
+  top of run C2, without flat slack.
 - Mutant survivors (slice 17, 26 and 94, top 30 and 101) have no effect at
   the ports that any test has found.
 
