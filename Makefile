@@ -142,6 +142,13 @@ $(SLICE_STAMPS)/final-$(slice_final_key): $(SLICE_STAMPS)/eco-$(slice_eco_key)
 	$(SLICE_ORFS) do-gds
 	touch $@
 
+# Supply feed points of the slice for its IR check, at the top's via
+# stacks. The grid is complete at the floorplan; the file is committed.
+.PHONY: slice-ir-sources
+slice-ir-sources: slice-floorplan
+	SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/lsic_slice.power.toml \
+	    $(OPENROAD) -no_splash -exit scripts/slice_ir_sources.tcl
+
 # ===================================================================
 # Early sign-off of the placed slice
 # ===================================================================

@@ -35,8 +35,8 @@ cases_current() {
 
 # function at both levels
 step cases-current   cases_current
-step slice-function  signoff run signoff/lsic_slice.toml --only lock,design,bench,mutants --out "$out/slice_function"
-step top-function    signoff run signoff/lsic_top.toml   --only lock,design,bench,mutants --out "$out/top_function"
+step slice-function  signoff run signoff/lsic_slice.toml --only lock,design,bench,mutants,coverage --out "$out/slice_function"
+step top-function    signoff run signoff/lsic_top.toml   --only lock,design,bench,mutants,coverage --out "$out/top_function"
 
 # slice through global placement
 step slice-place     make slice-check

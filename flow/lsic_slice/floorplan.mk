@@ -25,6 +25,7 @@ export SLICE_CHANNEL            = 10.0
 export SLICE_PIN_STRIP          = 2.0
 export SLICE_SOUTH_BAND         = 13.0
 export SLICE_NORTH_BAND         = 14.0
+export SLICE_TOP_BAND           = 3.24
 export MACRO_ROWS_HALO_X        = 1.0
 export MACRO_ROWS_HALO_Y        = 1.08
 export MACRO_PLACEMENT_TCL      = $(PROJECT)/flow/lsic_slice/macros.tcl

@@ -131,14 +131,18 @@ set index_east   [expr {$west + [[[lindex $index 0] getMaster] getWidth] / doubl
 # Rows between the index and the tag ways stay at least 14 um wide.
 set least_row 14.0
 set center    [expr {max($pair_boundary, $index_east + 2 * $::env(MACRO_ROWS_HALO_X) + $least_row + $tag_width)}]
-set tag_y     [expr {floor(($north - 2 * $tag_height) / 0.048) * 0.048}]
+# A band between the lookup macros and the north edge lets nets over
+# them leave on M2 to M4: with the macros flush against the edge (run
+# S8), detailed routing found no path over the translation column.
+set top       [expr {$north - $::env(SLICE_TOP_BAND)}]
+set tag_y     [expr {floor(($top - 2 * $tag_height) / 0.048) * 0.048}]
 
 # Ways 2 and 3 put 130 pins on 12 um facing the translation column. Its
 # keep-out alone left them 2 um, too few tracks for their wires to turn
 # south, so the column stands 4 um further east.
 set tag_escape 4.0
 set xlate_x   [expr {$center + $tag_width + 2 * $::env(MACRO_ROWS_HALO_X) + $tag_escape}]
-set xlate_y   [expr {floor(($north - 2 * $xlate_height) / 0.048) * 0.048}]
+set xlate_y   [expr {floor(($top - 2 * $xlate_height) / 0.048) * 0.048}]
 if {$xlate_y < $bank_top + $::env(SLICE_NORTH_BAND)} {
     utl::error FLW 7003 "slice macros: the lookup macros leave less than the band over the banks"
 }

@@ -73,7 +73,7 @@ if {[llength $missing] || [llength $unknown] || $repeated} {
 # Beside the bank row only the narrow pin strip separates the edge from
 # bank 3, which blocks M1 to M4, so pins there could escape only
 # vertically through the strip. The lanes use the edge above and below
-# the bank row, and clk_core alone stands at the middle of the edge.
+# the bank row.
 set die        [$block getDieArea]
 set core       [$block getCoreArea]
 set edge_x     [expr {[$die xMax] / $dbu}]
@@ -115,6 +115,10 @@ foreach name $lanes {
     }
     set y [expr {$y - $pitch}]
 }
-place_pin -pin_name clk_core -layer M4 -location [list $edge_x [expr {($die_south + $die_north) / 2}]] \
+# At the middle of the edge the clock pin stood beside bank 3, and its
+# net could leave only along the pin strip (29 global-route overflows
+# over the bank in run S9). It stands just above the bank row's keep-out.
+set clock_y [expr {round(($bank_north + $::env(MACRO_ROWS_HALO_Y) + $end_margin / 2.0) / $track) * $track}]
+place_pin -pin_name clk_core -layer M4 -location [list $edge_x $clock_y] \
     -pin_size {0.192 0.024} -force_to_die_boundary
 puts [format "Placed %d pins on M4 along the east edge, pitch %.3f um" [llength $listed] $pitch]

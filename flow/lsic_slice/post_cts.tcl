@@ -6,6 +6,63 @@
 # registers, which exists only once the tree is built. The flow has
 # dropped SDC_FILE by this stage, so the SDC comes from BLOCK_SDC.
 set ::clock_tree_built 1
+
+# Memory clock pins, taken off in pre_cts.tcl, go to the nearest leaf
+# net of the tree that their own clock net now roots, the leaf being a
+# net that drives a register's clock pin.
+proc lsic_leaf_drivers {root_name} {
+    set leaves {}
+    set queue [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set leaf  0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+                set leaf 1
+            }
+        }
+        if {$leaf && $driver ne ""} {
+            lappend leaves [list $net $driver]
+        }
+    }
+    return $leaves
+}
+set block [ord::get_db_block]
+foreach entry $::lsic_macro_clock_pins {
+    lassign $entry inst_name net_name
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf [lsic_leaf_drivers $net_name] {
+        lassign $leaf net driver
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set best [$block findNet $net_name]
+    }
+    $iterm connect $best
+    puts [format "Memory %-28s clock on %s, %.1f um from its driver" $inst_name [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement

@@ -11,3 +11,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/lsic_slice/pre_grt.tcl
 # repaired on the routed database by the ECO stage, with extracted
 # parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# A few single-track overflows at a channel end are left to the
+# detailed router, which moves wires within its own boxes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
