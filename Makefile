@@ -98,8 +98,8 @@ SLICE_GRT_INPUTS   := flow/lsic_slice/route.mk flow/lsic_slice/pre_grt.tcl
 slice_cts_key   := $(call content_key,$(SLICE_CTS_INPUTS),$(slice_place_key))
 slice_grt_key   := $(call content_key,$(SLICE_GRT_INPUTS),$(slice_cts_key))
 slice_route_key := $(call content_key,/dev/null,route $(slice_grt_key))
+slice_final_key := $(call content_key,/dev/null,final $(slice_route_key))
 slice_eco_key   := $(call content_key,flow/common/hold_eco.tcl,$(slice_route_key))
-slice_final_key := $(call content_key,/dev/null,final $(slice_eco_key))
 
 .PHONY: slice-cts slice-grt slice-route slice-eco slice-final
 slice-cts:   $(SLICE_STAMPS)/cts-$(slice_cts_key)
@@ -127,27 +127,19 @@ $(SLICE_STAMPS)/route-$(slice_route_key): $(SLICE_STAMPS)/grt-$(slice_grt_key)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Hold repair on the routed slice; the routed database before it stays
-# as 5_3_fillcell.odb.
-$(SLICE_STAMPS)/eco-$(slice_eco_key): $(SLICE_STAMPS)/route-$(slice_route_key)
-	rm -f $(SLICE_STAMPS)/eco-*
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
-	rm -f $(SLICE_RESULTS)/6_*
-	touch $@
-
-$(SLICE_STAMPS)/final-$(slice_final_key): $(SLICE_STAMPS)/eco-$(slice_eco_key)
+$(SLICE_STAMPS)/final-$(slice_final_key): $(SLICE_STAMPS)/route-$(slice_route_key)
 	rm -f $(SLICE_STAMPS)/final-*
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
 	touch $@
 
-# Supply feed points of the slice for its IR check, at the top's via
-# stacks. The grid is complete at the floorplan; the file is committed.
-.PHONY: slice-ir-sources
-slice-ir-sources: slice-floorplan
-	SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/lsic_slice.power.toml \
-	    $(OPENROAD) -no_splash -exit scripts/slice_ir_sources.tcl
+# Slew, setup and hold repair on the routed slice, into 5_4_eco.odb. It
+# stays out of the chain to GDS: in run S10 its incremental global route
+# had not ended after 60 minutes and was stopped.
+$(SLICE_STAMPS)/eco-$(slice_eco_key): $(SLICE_STAMPS)/route-$(slice_route_key)
+	rm -f $(SLICE_STAMPS)/eco-*
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
 
 # ===================================================================
 # Early sign-off of the placed slice

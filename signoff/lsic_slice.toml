@@ -1,12 +1,16 @@
 # lsic_slice: sign-off configuration of the hardened slice
 
-include = "signoff/lsic_slice.limits.toml"
+include = ["signoff/lsic_slice.limits.toml", "signoff/lsic_slice.power.toml"]
 design  = "designs/lsic_slice.json"
 
+# the flow's results; another run's with -D results=FOLDER
+[vars]
+results = "build/lsic_slice/results/asap7/lsic_slice/base"
+
 [files]
-synth = "build/lsic_slice/results/asap7/lsic_slice/base/1_2_yosys.v"
-odb   = "build/lsic_slice/results/asap7/lsic_slice/base/6_final.odb"
-gds   = "build/lsic_slice/results/asap7/lsic_slice/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # slice port budgets: one row-station register on the top side of every
 # port, 300 ps of each path outside the slice
@@ -47,3 +51,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["core_req_addr[0]"]
+reason = "requests are parcel aligned, so byte address bit 0 is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every clock gate of the slice takes scan_en as its test enable, so test_mode has no load"

@@ -1,5 +1,5 @@
 # -------------------------------------------------------------------
-# hold_eco.tcl  Hold repair on the routed database, then reroute
+# hold_eco.tcl  Slew, setup and hold repair on the routed database
 # -------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,8 +14,18 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics
 # ===================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# One extraction, read into each corner: a single extraction otherwise
+# serves only the first corner.
+proc eco_parasitics {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_scratch.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+eco_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -32,6 +42,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Slew and setup first. At global route (run S9) delay cells placed on
+# estimates drove up to 28 fF of detour wire into the bank write data,
+# with 670 ps of slew.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 # The platform bars the delay cells with its other fractional drives,
 # and one of them takes the place of about three buffers.
@@ -74,7 +90,7 @@ check_placement
 # Slack after the ECO
 # ===================================================================
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns

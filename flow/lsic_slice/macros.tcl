@@ -152,4 +152,7 @@ fix_macro [lindex $tags 1]   [expr {$center - $tag_width}] [expr {$tag_y + $tag_
 fix_macro [lindex $tags 2]   $center                        $tag_y MY
 fix_macro [lindex $tags 3]   $center                        [expr {$tag_y + $tag_height}] MY
 fix_macro [lindex $xlates 0] $xlate_x                       $xlate_y MY
-fix_macro [lindex $xlates 1] $xlate_x                       [expr {$xlate_y + $xlate_height}] MY
+# The translation macro is 11.2 um tall, off the 48 nm track pitch, so
+# the upper way is put back on track. Off track, none of its M4 pins
+# could be reached (DRT-0418, run S9).
+fix_macro [lindex $xlates 1] $xlate_x                       [on_track [expr {$xlate_y + $xlate_height}]] MY
