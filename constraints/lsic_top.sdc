@@ -2,8 +2,8 @@
 # lsic_top.sdc  Top-level constraints for the func and shift modes
 # -------------------------------------------------------------------
 
-# Read without SIGNOFF_MODE by the flow: scan_en and test_mode then stay
-# free, so that hold repair also sees the shift paths.
+# Read without SIGNOFF_MODE by the flow, which holds scan_en at 0 and
+# leaves test_mode free.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -43,6 +43,16 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+}
+
+# The flow holds scan_en at 0. Left free, it was timed as a 1.25 ns path
+# to about 6,000 scan enable pins (-3.7 ns at placement), though it only
+# changes while the clocks are stopped between shift and capture, and
+# sign-off times it in shift mode at 10 ns. The SI setup and hold checks
+# of the scan flip-flops do not depend on SE, so the shift paths stay
+# timed and hold repair still sees them.
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ===================================================================

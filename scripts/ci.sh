@@ -45,8 +45,8 @@ step floorplan-bad   make test-floorplan-check
 step slice-early     make slice-early CI_OUT="$out/slice_early"
 
 # top synthesis and its constraints
-step top-synth       make top-synth
-step top-early       make top-early CI_OUT="$out/top_early"
+step top-synth       make top-synth SLICE_VIEW_STAGE=place
+step top-early       make top-early SLICE_VIEW_STAGE=place CI_OUT="$out/top_early"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -59,6 +59,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch, open while the clock of the flip-flop before them is low"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_axi_n"]

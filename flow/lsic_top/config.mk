@@ -10,3 +10,5 @@ include $(PROJECT)/flow/common/asap7.mk
 include $(TOP_FLOW)/synth.mk
 include $(TOP_FLOW)/floorplan.mk
 include $(TOP_FLOW)/place.mk
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

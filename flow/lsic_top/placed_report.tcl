@@ -70,7 +70,7 @@ puts $out [format "  flavours            RVT %.1f %%, LVT %.1f %%, SLVT %.1f %%"
 # south band, fill requests and events down to it.
 set north  [get_cells u_north*/*]
 set rows   [get_cells u_row*/*]
-set south  [get_cells {u_reset/* u_arbiter/* u_l2_port/* u_axi_regs/* u_counters/* u_crossing/*}]
+set south  [get_cells {u_reset/* u_arbiter/* u_l2_port/* u_axi_regs/* u_counters/* u_control/*}]
 set slices [get_cells u_slice*]
 set core_inputs  [get_ports -filter "direction == input"  core*]
 set core_outputs [get_ports -filter "direction == output" core*]

@@ -1,5 +1,5 @@
 # -------------------------------------------------------------------
-# top.mk  Top flow through placement, slices as hardened blocks
+# top.mk  Top flow to GDS, slices as hardened blocks
 # -------------------------------------------------------------------
 
 # Included at the end of the root Makefile, whose content_key, slice
@@ -39,14 +39,36 @@ TOP_FLOORPLAN_INPUTS := flow/lsic_top/floorplan.mk flow/lsic_top/plan.tcl flow/l
                         flow/lsic_top/slices.tcl flow/lsic_top/regions.tcl flow/lsic_top/pdn.tcl \
                         flow/lsic_top/setRC.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS     := flow/lsic_top/place.mk flow/lsic_top/new_cells.tcl flow/common/connect_supplies.tcl
+TOP_CTS_INPUTS       := flow/lsic_top/cts.mk flow/lsic_top/pre_cts.tcl flow/lsic_top/post_cts.tcl \
+                        flow/lsic_top/clock_trunk.tcl flow/lsic_top/scan_stitch.tcl flow/lsic_top/clock_groups.tcl \
+                        flow/lsic_top/legalize.tcl
+TOP_GRT_INPUTS       := flow/lsic_top/route.mk flow/lsic_top/pre_grt.tcl
 
-top_view_key      := $(call content_key,$(TOP_VIEW_INPUTS),$(slice_place_key))
+# The views come from the finished slice. SLICE_VIEW_STAGE = place takes
+# them from the placed slice, whose timing models have no clock tree;
+# CI uses it to reach the top's synthesis in minutes.
+SLICE_VIEW_STAGE ?= final
+ifeq ($(SLICE_VIEW_STAGE),place)
+slice_view_stamp := $(SLICE_STAMPS)/place-$(slice_place_key)
+slice_view_db    := $(SLICE_RESULTS)/3_place.odb
+slice_view_spef  :=
+else
+slice_view_stamp := $(SLICE_STAMPS)/final-$(slice_final_key)
+slice_view_db    := $(SLICE_RESULTS)/6_final.odb
+slice_view_spef  := $(SLICE_RESULTS)/6_final.spef
+endif
+
+top_view_key      := $(call content_key,$(TOP_VIEW_INPUTS),$(slice_view_stamp))
 top_synth_key     := $(call content_key,$(TOP_SYNTH_INPUTS),$(DONT_USE_CELLS) $(top_view_key))
 top_floorplan_key := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(top_synth_key))
 top_place_key     := $(call content_key,$(TOP_PLACE_INPUTS),$(top_floorplan_key))
+top_cts_key       := $(call content_key,$(TOP_CTS_INPUTS),$(top_place_key))
+top_grt_key       := $(call content_key,$(TOP_GRT_INPUTS),$(top_cts_key))
+top_route_key     := $(call content_key,/dev/null,route $(top_grt_key))
+top_final_key     := $(call content_key,/dev/null,final $(top_route_key))
 
 # ===================================================================
-# Slice views from the placed slice
+# Slice views
 # ===================================================================
 
 # One openroad session a view, in the slice's own configuration, so
@@ -54,7 +76,8 @@ top_place_key     := $(call content_key,$(TOP_PLACE_INPUTS),$(top_floorplan_key)
 SLICE_VIEW_RUN = $(SLICE_ORFS) \
                  NUM_CORES=$(TOP_THREADS) \
                  WORK_HOME=$(TOP_BUILD)/slice_views \
-                 ABSTRACT_DB=$(SLICE_RESULTS)/3_place.odb \
+                 ABSTRACT_DB=$(slice_view_db) \
+                 ABSTRACT_SPEF=$(slice_view_spef) \
                  ABSTRACT_SDC=$(CURDIR)/constraints/lsic_slice.sdc \
                  ABSTRACT_DIR=$(SLICE_VIEWS) \
                  RUN_SCRIPT=$(CURDIR)/flow/common/slice_abstract.tcl
@@ -65,7 +88,7 @@ top-synth:     $(TOP_STAMPS)/synth-$(top_synth_key)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(top_floorplan_key)
 top-place:     $(TOP_STAMPS)/place-$(top_place_key)
 
-$(TOP_STAMPS)/views-$(top_view_key): $(SLICE_STAMPS)/place-$(slice_place_key)
+$(TOP_STAMPS)/views-$(top_view_key): $(slice_view_stamp)
 	mkdir -p $(TOP_STAMPS)
 	rm -f $(TOP_STAMPS)/views-*
 	$(SLICE_VIEW_RUN) ABSTRACT_VIEW=lef  RUN_LOG_NAME_STEM=slice_lef  run
@@ -93,6 +116,57 @@ $(TOP_STAMPS)/place-$(top_place_key): $(TOP_STAMPS)/floorplan-$(top_floorplan_ke
 	rm -f $(TOP_STAMPS)/place-*
 	$(TOP_ORFS) do-place
 	touch $@
+
+# ===================================================================
+# Clock tree, routing and GDS
+# ===================================================================
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts:   $(TOP_STAMPS)/cts-$(top_cts_key)
+top-grt:   $(TOP_STAMPS)/grt-$(top_grt_key)
+top-route: $(TOP_STAMPS)/route-$(top_route_key)
+top-final: $(TOP_STAMPS)/final-$(top_final_key)
+
+# Trunk, taps and scan chains, the taps' trees, padding and repair
+$(TOP_STAMPS)/cts-$(top_cts_key): $(TOP_STAMPS)/place-$(top_place_key)
+	rm -f $(TOP_STAMPS)/cts-*
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt-$(top_grt_key): $(TOP_STAMPS)/cts-$(top_cts_key)
+	rm -f $(TOP_STAMPS)/grt-*
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-grt
+	touch $@
+
+# Detailed route and fill cells
+$(TOP_STAMPS)/route-$(top_route_key): $(TOP_STAMPS)/grt-$(top_grt_key)
+	rm -f $(TOP_STAMPS)/route-*
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/route-$(top_route_key)
+	rm -f $(TOP_STAMPS)/final-*
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
+# ===================================================================
+# Clock arrival by group, one corner a session
+# ===================================================================
+
+# Reads the latest database of the clock tree stage or later, or the
+# one named by TOP_CLOCK_DB.
+TOP_CLOCK_DB ?= $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,4_cts.odb 5_1_grt.odb 6_final.odb)))
+
+.PHONY: top-clock-report
+top-clock-report: top-cts
+	$(TOP_ORFS) CORNERS=slow TOP_CLOCK_DB=$(TOP_CLOCK_DB) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/lsic_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow
+	$(TOP_ORFS) CORNERS=fast TOP_CLOCK_DB=$(TOP_CLOCK_DB) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/lsic_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast
+	cat $(TOP_REPORTS)/clock_groups_slow.txt $(TOP_REPORTS)/clock_groups_fast.txt
 
 # ===================================================================
 # Checks, report and picture of the placed top

@@ -1,0 +1,28 @@
+# -------------------------------------------------------------------
+# pre_cts.tcl  Clock trunk, scan chains and tree nets of the top
+# -------------------------------------------------------------------
+
+# The platform estimates clock wires at about 51 ohm/um. The trunk and
+# the taps' trees run on M4 and M5, at about 20.
+set_wire_rc -clock -layer M5
+
+source $::env(TOP_FLOW)/clock_trunk.tcl
+source $::env(TOP_FLOW)/scan_stitch.tcl
+
+# The flow's SDC holds scan_en at 0, which hides its 6,000 loads from
+# the resizer's slew, capacitance and fanout repair, and the new chain
+# runs between the south band, the north stations and the rows are
+# unbuffered. The constant is lifted for one repair of both. A chain
+# run after a lockup latch has half a cycle, and the wires from the
+# slices to the scan_out pins are over 500 um long, so long wires are
+# repeated too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose -max_wire_length $::env(TOP_SCAN_WIRE_LENGTH)
+set_case_analysis 0 [get_ports scan_en]
+
+# The tree builder grows only the tap nets below the trunk. The flow
+# reads CTS_ARGS after this hook.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tree_nets}"
+
+source $::env(TOP_FLOW)/legalize.tcl
