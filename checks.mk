@@ -1,5 +1,5 @@
 # -------------------------------------------------------------------
-# checks.mk  Four-state reset and scan shift checks
+# checks.mk  Reset, scan, flat timing and clock skew checks
 # -------------------------------------------------------------------
 
 OWN_CHECKS := $(CURDIR)/build/own_checks
@@ -53,3 +53,160 @@ test-scan-check-slice: slice-place
 	    > $(OWN_CHECKS)/scan_cut.log 2>&1
 	grep "^shift chain 2: .* wrong" $(OWN_CHECKS)/scan_cut.log
 	grep "^FAIL scan-shift lsic_slice: chain 2 of 4 wrong" $(OWN_CHECKS)/scan_cut.log
+
+# ===================================================================
+# Flat timing, slice port budgets and clock skew
+# ===================================================================
+
+FLAT_BUILD   := $(CURDIR)/build/flat
+SIGNOFF_OUT  := $(CURDIR)/build/signoff
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow fast
+FLAT_STA      = sta -no_splash -exit
+
+# Placed or later databases for the estimated runs. Once both have
+# their trees, FLAT_PLACED_CLOCKS = propagated times them.
+FLAT_SLICE_ODB     ?= $(SLICE_RESULTS)/3_place.odb
+FLAT_TOP_ODB       ?= $(TOP_RESULTS)/3_place.odb
+FLAT_PLACED_CLOCKS ?= ideal
+
+# Signoff names its ASAP7 corners by the kit's process corners.
+flat_spef_corner = $(if $(filter slow,$(1)),SS,FF)
+
+# $(call flat_env,inputs,mode,corner,level): final is sign-off's
+# layout and extraction, placed the databases above with estimated
+# parasitics.
+flat_env = FLAT_LEVEL=$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+           FLAT_OUT=$(FLAT_BUILD)/$(1)/$(2)/$(3)/$(4) \
+           FLAT_LIBS="$$(cat $(FLAT_BUILD)/liberty/$(3).libs)" \
+           $(if $(filter final,$(1)), \
+             FLAT_SLICE_NETLIST=$(SIGNOFF_OUT)/lsic_slice/layout/final.v \
+             FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/lsic_slice/parasitics/$(call flat_spef_corner,$(3)).spef \
+             FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/lsic_top/layout/final.v \
+             FLAT_TOP_SPEF=$(SIGNOFF_OUT)/lsic_top/parasitics/$(call flat_spef_corner,$(3)).spef, \
+             FLAT_SLICE_NETLIST=$(FLAT_BUILD)/placed/lsic_slice.v \
+             FLAT_SLICE_SPEF=$(FLAT_BUILD)/placed/lsic_slice.spef \
+             FLAT_TOP_NETLIST=$(FLAT_BUILD)/placed/lsic_top.v \
+             FLAT_TOP_SPEF=$(FLAT_BUILD)/placed/lsic_top.spef \
+             FLAT_CLOCKS=$(FLAT_PLACED_CLOCKS))
+
+# $(call flat_session,script,inputs,mode,corner,level,more settings):
+# the log goes to the session's folder, its summary lines to the
+# screen and to the summary file.
+flat_session = mkdir -p $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5); \
+               $(call flat_env,$(2),$(3),$(4),$(5)) $(6) $(FLAT_STA) scripts/$(1).tcl \
+                   > $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5)/$(1).log 2>&1 || status=1; \
+               grep -E "^(flat|ports|skew|PASS|FAIL) " $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5)/$(1).log \
+                   | tee -a $(FLAT_BUILD)/$(2)/$(1).txt || status=1
+
+# Liberty of each corner as the slice's flow reads it, fakeram views
+# included. The clock gates' falling arc loses its condition, which
+# otherwise leaves every gated register untimed in shift mode, where
+# SE is held at 1.
+FLAT_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lsic_slice/config.mk \
+            PROJECT=$(CURDIR) WORK_HOME=$(FLAT_BUILD)/orfs
+
+$(FLAT_BUILD)/liberty/slow.libs $(FLAT_BUILD)/liberty/fast.libs:
+	mkdir -p $(@D)
+	libraries=$$($(FLAT_ORFS) print-$(if $(findstring slow,$@),SLOW,FAST)_LIB_FILES | sed 's/^[^:]*: //'); \
+	test -n "$$libraries"; \
+	for library in $$libraries; do \
+	    case $$library in \
+	    *_SEQ_*) sed '/combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $$library > $(@D)/$$(basename $$library); \
+	             echo $(@D)/$$(basename $$library) ;; \
+	    *)       echo $$library ;; \
+	    esac; \
+	done > $@.new
+	mv $@.new $@
+
+FLAT_LIBERTY := $(FLAT_BUILD)/liberty/slow.libs $(FLAT_BUILD)/liberty/fast.libs
+
+# Netlists and estimated parasitics of the databases, one SPEF for both
+# corners, as the platform's wire values have no corner. The source
+# file names the database, so that another one given on the command
+# line rebuilds them.
+.PHONY: flat-force
+$(FLAT_BUILD)/placed/lsic_slice.source: FLAT_SOURCE = $(abspath $(FLAT_SLICE_ODB))
+$(FLAT_BUILD)/placed/lsic_top.source:   FLAT_SOURCE = $(abspath $(FLAT_TOP_ODB))
+$(FLAT_BUILD)/placed/%.source: flat-force
+	mkdir -p $(@D)
+	echo $(FLAT_SOURCE) | cmp -s - $@ || echo $(FLAT_SOURCE) > $@
+
+$(FLAT_BUILD)/placed/lsic_slice.spef: $(FLAT_SLICE_ODB) $(FLAT_BUILD)/placed/lsic_slice.source
+$(FLAT_BUILD)/placed/lsic_top.spef:   $(FLAT_TOP_ODB) $(FLAT_BUILD)/placed/lsic_top.source
+$(FLAT_BUILD)/placed/%.spef: | $(FLAT_LIBERTY)
+	mkdir -p $(@D)
+	PLACED_LIBS="$$(cat $(FLAT_BUILD)/liberty/slow.libs)" PLACED_ODB=$< \
+	PLACED_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl PLACED_SPEF=$@.new PLACED_NETLIST=$(@D)/$*.v \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/placed_parasitics.tcl > $(@D)/$*.log 2>&1
+	mv $@.new $@
+
+FLAT_PLACED := $(FLAT_BUILD)/placed/lsic_slice.spef $(FLAT_BUILD)/placed/lsic_top.spef
+
+# ===================================================================
+# Flat timing and port budgets
+# ===================================================================
+
+# Each mode and corner times the slice alone, whose constraints as read
+# give the budgets, then the top with its eight slices.
+flat_timing = @rm -f $(FLAT_BUILD)/$(1)/flat_timing.txt; \
+              status=0; \
+              for mode in $(FLAT_MODES); do \
+                  for corner in $(FLAT_CORNERS); do \
+                      $(call flat_session,flat_timing,$(1),$$mode,$$corner,lsic_slice); \
+                      $(call flat_session,flat_timing,$(1),$$mode,$$corner,lsic_top, \
+                          FLAT_BUDGETS=$(FLAT_BUILD)/$(1)/$$mode/$$corner/lsic_slice/constraints.sdc); \
+                  done; \
+              done; \
+              exit $$status
+
+.PHONY: flat-timing flat-timing-placed test-flat-timing
+flat-timing: $(FLAT_LIBERTY)
+	$(call flat_timing,final)
+
+flat-timing-placed: $(FLAT_PLACED)
+	$(call flat_timing,placed)
+
+# A missing SPEF must fail, and so must budgets cut to 20 ps outside.
+test-flat-timing: $(FLAT_PLACED)
+	rm -rf $(FLAT_BUILD)/test
+	mkdir -p $(FLAT_BUILD)/test
+	! $(call flat_env,placed,func,slow,lsic_top) FLAT_OUT=$(FLAT_BUILD)/test/missing FLAT_SLICE_SPEF=$(FLAT_BUILD)/test/none.spef \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BUILD)/test/missing.log 2>&1
+	grep "^FAIL flat-timing lsic_top func slow: missing input '.*none.spef'" $(FLAT_BUILD)/test/missing.log
+	$(call flat_env,placed,func,slow,lsic_slice) FLAT_OUT=$(FLAT_BUILD)/test/slice \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BUILD)/test/slice.log 2>&1
+	sed 's/^\(set_\(in\|out\)put_delay\) 300\.0000 /\1 20.0000 /' $(FLAT_BUILD)/test/slice/constraints.sdc \
+	    > $(FLAT_BUILD)/test/tight.sdc
+	! $(call flat_env,placed,func,slow,lsic_top) FLAT_OUT=$(FLAT_BUILD)/test/tight FLAT_BUDGETS=$(FLAT_BUILD)/test/tight.sdc \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BUILD)/test/tight.log 2>&1
+	grep "^FAIL flat-timing lsic_top func slow: .*u_slice0: [0-9]* ports over budget, first cfg_enable" $(FLAT_BUILD)/test/tight.log
+
+# ===================================================================
+# Clock insertion delay and skew
+# ===================================================================
+
+# Functional mode, every corner, each level in its own session
+clock_skew = @rm -f $(FLAT_BUILD)/$(1)/clock_skew.txt; \
+             status=0; \
+             for corner in $(FLAT_CORNERS); do \
+                 for level in lsic_slice lsic_top; do \
+                     $(call flat_session,clock_skew,$(1),func,$$corner,$$level,FLAT_CLOCKS=propagated); \
+                 done; \
+             done; \
+             exit $$status
+
+.PHONY: clock-skew clock-skew-placed test-clock-skew
+clock-skew: $(FLAT_LIBERTY)
+	$(call clock_skew,final)
+
+clock-skew-placed: $(FLAT_PLACED)
+	$(call clock_skew,placed)
+
+# The slice held to 0 ps must fail on its registers.
+test-clock-skew: $(FLAT_BUILD)/placed/lsic_slice.spef
+	rm -rf $(FLAT_BUILD)/test_skew
+	! $(call flat_env,placed,func,slow,lsic_slice) FLAT_OUT=$(FLAT_BUILD)/test_skew FLAT_CLOCKS=propagated \
+	    SKEW_LIMITS="lsic_slice registers registers 0.0" \
+	    $(FLAT_STA) scripts/clock_skew.tcl > $(FLAT_BUILD)/test_skew.log 2>&1
+	grep "^FAIL clock-skew lsic_slice slow: registers [0-9.]* ps from the registers mean, limit 0.0" $(FLAT_BUILD)/test_skew.log
