@@ -459,7 +459,8 @@ over beyond the narrowest core goes to the two channels. The index macro stands 
 0, and the tag and translation macros stand in the north part next to the
 core-link pins and the request pipeline. Every signal pin is on M4 on the
 spine edge (the east edge of a west slice), in the lane order of the
-committed pin-order file, with ``clk_core`` alone at the middle.
+committed pin-order file. ``clk_core`` stands alone just above the bank
+row's keep-out, clear of the narrow strip beside bank 3.
 
 Top
 ---
@@ -541,3 +542,13 @@ A spine run of 600 um on repeated M7 takes about 35 to 42 ps for each 100 um
 at the slow corner, so 210 to 250 ps. With the clock-to-output delay, the
 setup time and the derate, a station-to-station run needs under 400 ps of
 the 1,210 ps available, so one station on each row is enough.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 9506f99, the last commit that
+changed rtl/. The flow runs of the first full pass to layout called for no
+further RTL change. The cores' pin order at the north edge of the die is
+the committed file flow/lsic_top/north_pins.txt, which the top's pin script
+reads, and it is held from the freeze on. A later RTL change needs a reason
+from a report, a review finding or a failing test.
