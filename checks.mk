@@ -43,6 +43,15 @@ scan-check-slice: slice-place
 	    $(OPENROAD) -no_splash -exit -threads 2 scripts/write_netlist.tcl > $(OWN_CHECKS)/lsic_slice_placed.log 2>&1
 	$(call scan_shift,lsic_slice,4,clk_core,scan_lsic_slice,$(OWN_CHECKS)/lsic_slice_placed.v)
 
+# The same on the finished slice, after the tree and the restitch by
+# clock leaf
+.PHONY: scan-check-slice-final
+scan-check-slice-final: slice-final
+	mkdir -p $(OWN_CHECKS)
+	NETLIST_ODB=$(SLICE_RESULTS)/6_final.odb NETLIST_OUT=$(OWN_CHECKS)/lsic_slice_final.v \
+	    $(OPENROAD) -no_splash -exit -threads 2 scripts/write_netlist.tcl > $(OWN_CHECKS)/lsic_slice_final.log 2>&1
+	$(call scan_shift,lsic_slice,4,clk_core,scan_lsic_slice_final,$(OWN_CHECKS)/lsic_slice_final.v)
+
 # A netlist with the SI pin 500 flip-flops before scan_out[2] tied low
 # must fail on chain 2.
 test-scan-check-slice: slice-place
@@ -210,3 +219,20 @@ test-clock-skew: $(FLAT_BUILD)/placed/lsic_slice.spef
 	    SKEW_LIMITS="lsic_slice registers registers 0.0" \
 	    $(FLAT_STA) scripts/clock_skew.tcl > $(FLAT_BUILD)/test_skew.log 2>&1
 	grep "^FAIL clock-skew lsic_slice slow: registers [0-9.]* ps from the registers mean, limit 0.0" $(FLAT_BUILD)/test_skew.log
+
+# ===================================================================
+# Whole sign-off, both levels
+# ===================================================================
+
+# Rebuilds both levels to GDS and runs the command and the project's own
+# checks on them. Every step runs; the target fails if any of them does.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) slice-final || status=1; \
+	signoff run signoff/lsic_slice.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) scan-check-slice-final || status=1; \
+	$(MAKE) top-final SLICE_VIEW_STAGE=final || status=1; \
+	signoff run signoff/lsic_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) reset-x-check flat-timing clock-skew || status=1; \
+	exit $$status

@@ -87,14 +87,20 @@ The table below lists the first review's findings.
      - Banks turned on their side lose their supply connection.
      - serious
      - The banks stay unrotated, in two facing pairs with vertical channels.
-     - the slice's grid and IR checks in its sign-off run (not yet run)
+     - the slice's whole sign-off run S10: grid passed (7 of 7), IR failed
+       with 5.9 % on VDD and 15.0 % on VSS against 0.5 %, worst over the
+       tag ways and at the north macros, where the core grid's straps stop
+       at the macro keep-outs (open)
    * - R10
      - The L2 port registers and the north stations, 600 um apart, see
        different clock arrivals, so one port budget fails.
      - serious
      - The clock trunk is built so that both groups arrive within 30 ps of
        their mean at every corner.
-     - the top's clock check and skew report (not yet run)
+     - the top's clock report in run T7 after the tree, with placement
+       parasitics: the two groups within -6.3 and +13.3 ps of their mean
+       at the slow corner and -6.2 and +7.7 ps at the fast one; the top's
+       sign-off run and the skew report on final netlists are not run yet
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

@@ -26,6 +26,9 @@ C2      top    placement       +225.4    0            -     464       -    230.4
 C3      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 S8      slice  global route    -         -            -132  0         -    98.0 x 146.9      slice_s8_route.rst
 C4      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
+S9      slice  global route    +19.4     0            +10   27        -    98.0 x 146.9      slice_s9_clock.rst
+T7      top    global route    -148      -            -80   0         -    230.4 x 654.5     top_t7_clock_route.rst
+S10     slice  GDS             -227.3    -9,097       -142  0         4    98.0 x 146.9      slice_s10_route.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -36,3 +39,8 @@ out its scan group, which the record explains. S8 is the slice from
 synthesis through global route at commit c9ff839; its hold figure is
 with global-route parasitics and no repair at that stage. C4 is CI on a
 clean clone of commit f9ebda8: nine of nine steps passed.
+S9's setup and hold are after the tree with placement parasitics, and its
+overflow is that of the run before M5 kept 95 % of its capacity. T7's
+figures are at global route, where its repair was stopped. S10 is the
+slice of commit 11ecb1a; its figures are from the whole sign-off run with
+extracted parasitics, hold at the fast corner.

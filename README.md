@@ -9,57 +9,62 @@ port, the AXI4-Lite registers and the event counters. Each slice is a
 hardened block with 11 SRAM macros, and the top places it eight times in
 four mirrored rows on a vertical spine.
 
-![Placed slice, run C1](runs/lsic_slice_placed.png)
+![Routed slice, run S10](runs/lsic_slice_routed.png)
 
-**The design is not signed off.** Both levels have been taken through
-placement. Clock trees, routing, the whole `signoff` runs, flat timing and
-the bus plan are the next work, and the RTL is not frozen yet.
+**The design is not signed off.** The slice is routed and has a GDS, and
+its whole `signoff` run gives SIGNOFF OPEN: it fails routing, IR drop,
+slack, clocks and electrical checks, each listed in signoff/pending with
+its figure and cause (run S10). The top has its clock trunk, scan chains
+and global route (run T7), but no detailed route, GDS or whole sign-off
+run. The RTL is frozen at commit 9506f99.
 
 ## Targets and results
 
 The table gives each target of the statement of work against the latest
 measured figure and the run that gave it. The runs are recorded in
-runs/README.rst. Bench and mutant figures come from the CI run C1 (commit
-43bbddc), coverage from `signoff run --only coverage` on commit b045116.
+runs/README.rst. Slice figures marked S10 come from the whole sign-off run
+of commit 11ecb1a (`signoff run signoff/lsic_slice.toml`), recorded in
+runs/signoff.csv.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, placed | WNS at least -62 ps | +124.8 ps, TNS 0 | C1 (commit 43bbddc) |
-| Top setup at SS, placed, functional paths | WNS at least -62 ps | +225.4 ps, TNS 0 | C2 (commit b045116) |
-| Top scan paths in the flow's SDC | shift at 10 ns | -3,710 ps when timed at 1.25 ns (open, see runs/top_t1_placement.rst) | C2 |
-| Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um, 1.499:1, 51.8% placed | C1 |
+| Slice setup at SS, routed | WNS at least 0 | -227.3 ps, 98 endpoints (open) | S10 |
+| Slice hold at SS and FF, routed | WNS at least 0 | -122.2 ps at SS, -142.5 ps at FF (open) | S10 |
+| Top setup at SS, global route | WNS at least 0 | -148 ps, five `scan_out` endpoints; functional paths +202.0 ps placed | T7 |
+| Top hold, global route | WNS at least 0 | -79.6 ps on 1,276 endpoints (repair stopped) | T7 |
+| North-station and L2-port clock arrival | within 30 ps of their mean | -6.3 to +13.3 ps (slow), -6.2 to +7.7 ps (fast), placement parasitics | T7 |
+| Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10 |
 | Die, channels between rows | at most 10 um | 230.36 x 654.48 um, 2.70 um channels | C2 |
-| Slice routing congestion | no overflow | 0 in a global-route probe of the placed slice | C1 |
+| Slice routing | no marker | 4 M4 markers at stacked macros (open) | S10 |
+| Slice static IR drop | 0.5% | VDD 5.9%, VSS 15.0% (open) | S10 |
+| Slice DRC and LVS | as the limits say | pass (DRC on the 36 windows that the command samples) | S10 |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
 | SLVT share | at most 35% of cells | slice 8.3%, top 11.9% | C1, C2 |
-| Slice size | about 24,000 cells | 25,438 cells at `FILL_BUFFERS` = 3 | C1 synthesis |
+| Slice size | about 24,000 cells | 25,427 cells after synthesis | S10 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
-| Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | coverage run, commit b045116 |
+| Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
-| Scan shift through every chain | every chain | slice: 4 chains, all flip-flops, pass; top: chains not stitched | `make scan-check-slice` |
-| Hold at SS and FF, static IR drop, DRC, LVS | as the limits say | not run yet | |
+| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass; top: not run on a final netlist | `make scan-check-slice-final` |
 
 ## Open items
 
-- The top's scan chains are not yet stitched, and the flow's SDC times the
-  top's scan-enable paths at 1.25 ns (-3,710 ps in run C2); sign-off times
-  shift at 10 ns.
-- A global-route probe of the placed top overflows by 464 at the spine's row
-  boundaries (run C2).
+- Slice: the IR drop (review finding R9), because the core grid's M5
+  straps stop at the macro keep-outs and the macro grid has none of its
+  own; the gap between stacked macros; the ECO stage on the routed
+  database (`make slice-eco`), whose incremental global route did not end
+  in 60 minutes; the chunk queue's gated ring subtrees (clock slew, port
+  skew); the scan outputs' buffers.
+- Top: detailed route, GDS with the slice's GDS, hold repair at global
+  route, the shift paths after lockup latches and the `scan_out` wires, the
+  whole sign-off run, and the scan shift check on its final netlist.
+- Flat timing (`make flat-timing`), the port budgets in the eight contexts
+  and the skew report (`make clock-skew`) read the sign-off runs' final
+  netlists and parasitics, so they have run only on placed databases so
+  far.
 - The top's own logic synthesizes to 20,848 cells against the planned
   16,000, most of it the 32 event counters.
-- The slice flow runs through the clock tree and global route
-  (`make slice-grt`, no overflow, run S8). Its clock tree spreads 154 to
-  425 ps at the slow corner, hold reads -132 ps on 1,148 scan inputs with
-  global-route parasitics, and detailed routing stops with DRT-0255 over the
-  translation macro at the north edge (run S8). The hold ECO stage
-  (`make slice-eco`) is written but has not run.
-- The top's clock tree, routing, GDS, hold at the fast corner, IR drop,
-  DRC, LVS, flat timing across both levels, whole sign-off runs and the RTL
-  freeze are not done. The bus plan has its first version, from the placed
-  top of run C2, without flat slack.
 - Mutant survivors (slice 17, 26 and 94, top 30 and 101) have no effect at
   the ports that any test has found.
 
@@ -74,19 +79,26 @@ signed off.
 ## Use
 
 `make ci` is the test command. It checks that the generated test cases are
-current, runs `signoff run --only lock,design,bench,mutants` at both levels,
-the slice flow through global placement with its placed checks, the
-floorplan check and its failure on a bad input, and `signoff run --early` on
-the placed slice and on the top's synthesized netlist. It prints a pass and
-fail count, and passed all nine steps in 16 minutes in run C3.
+current, runs `signoff run --only lock,design,bench,mutants,coverage` at
+both levels, the slice flow through global placement with its placed
+checks, the floorplan check and its failure on a bad input, and
+`signoff run --early` on the placed slice and on the top's synthesized
+netlist, whose slice views then come from the placed slice
+(`SLICE_VIEW_STAGE=place`). It prints a pass and fail count.
 
 | Target | Does |
 |---|---|
 | `make slice-place`, `make slice-report`, `make slice-image` | slice synthesis, floorplan and placement; figures; picture |
-| `make top-place`, `make top-report` | slice views, top synthesis, floorplan and placement; figures |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice clock tree, global route, detailed route, finish and GDS |
+| `make slice-eco` | slew, setup and hold repair on the routed slice, into 5_4_eco.odb, outside the chain to GDS |
+| `make slice-ir-sources` | writes signoff/lsic_slice.power.toml, the slice's feed points at the top's via stacks |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | slice views, top synthesis to GDS (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
+| `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session |
 | `make reset-x-check` | four-state reset simulation of both levels |
-| `make scan-check-slice` | scan shift through every chain of the placed slice |
-| `make test-reset-x-check`, `make test-scan-check-slice`, `make test-floorplan-check` | each own check on its bad input, which must fail |
+| `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
+| `make flat-timing`, `make clock-skew` | flat timing with the slice port budgets in all eight contexts, and the skew report, on the sign-off runs' netlists and parasitics (`-placed` variants on placed databases) |
+| `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks; it has not been run whole |
+| `make test-reset-x-check`, `test-scan-check-slice`, `test-floorplan-check`, `test-flat-timing`, `test-clock-skew` | each own check on its bad input, which must fail |
 
 Stages are redone only when the content of their inputs changes. The
 `build` folder holds every result and can be removed at any time.
