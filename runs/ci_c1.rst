@@ -90,3 +90,22 @@ empty home folder. All nine steps passed in 16 minutes 4 seconds:
 
 The clone had no locked limits beside it, so its ``lock`` check printed
 N/A; the same check passes in the work tree.
+
+Run C5 ran ``.ci/run`` on a clean clone of commit 77047d5 with an empty
+home folder, with coverage added to both function steps and the top's
+slice views taken from the placed slice. All nine steps passed in 24
+minutes 46 seconds, on a machine that ran a slice sign-off run and the
+slice ECO at the same time:
+
+.. code-block:: text
+
+   --- cases-current passed in 4 s
+   --- slice-function passed in 104 s
+   --- top-function passed in 453 s
+   --- slice-place passed in 687 s
+   --- floorplan-check passed in 3 s
+   --- floorplan-bad passed in 2 s
+   --- slice-early passed in 50 s
+   --- top-synth passed in 127 s
+   --- top-early passed in 55 s
+   ci: 9 passed, 0 failed
