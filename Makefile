@@ -134,8 +134,8 @@ $(SLICE_STAMPS)/final-$(slice_final_key): $(SLICE_STAMPS)/route-$(slice_route_ke
 	touch $@
 
 # Slew, setup and hold repair on the routed slice, into 5_4_eco.odb. It
-# stays out of the chain to GDS: in run S10 its incremental global route
-# had not ended after 60 minutes and was stopped.
+# stays out of the chain to GDS: in run S10 its reroute did not converge
+# (see the run record).
 $(SLICE_STAMPS)/eco-$(slice_eco_key): $(SLICE_STAMPS)/route-$(slice_route_key)
 	rm -f $(SLICE_STAMPS)/eco-*
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco

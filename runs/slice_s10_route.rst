@@ -66,3 +66,13 @@ supply connection that review finding R9 is about, and it is not fixed.
 The setup and hold misses follow from routing without the ECO. The
 clock skew and clock slew misses are in the chunk queue's gated ring
 subtrees, whose registers spread across the slice.
+
+A second ECO attempt on a copy of the routed database sourced the global
+route stage's layer adjustments before the incremental route and locked
+every unchanged cell during legalization. It touched 3,800 nets in place
+of 8,401, and its incremental global route ended within 10 minutes.
+Its detailed route, however, ended the first iteration with 684,563
+violations after 17 minutes, so it was stopped as well. Why the router
+sees so many violations on a database that routed cleanly is not known
+yet; the ECO help notes (destroying every wire and keeping the guides)
+give the next thing to try.

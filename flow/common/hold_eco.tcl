@@ -40,7 +40,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The incremental global route takes the stage's own layer adjustments.
+# Without them it ran over 60 minutes on the dirty nets (run S10).
 remove_fillers
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
 
 # Slew and setup first. At global route (run S9) delay cells placed on
@@ -54,7 +59,22 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Only new and resized cells move in legalization, so that few routed
+# nets lose their wires: in run S10 a free legalization touched 8,401.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Every net on a new, moved or resized cell loses its wires and is
 # routed again.
