@@ -30,6 +30,7 @@ S9      slice  global route    +19.4     0            +10   27        -    98.0 
 T7      top    global route    -148      -            -80   0         -    230.4 x 654.5     top_t7_clock_route.rst
 S10     slice  GDS             -227.3    -9,097       -142  0         4    98.0 x 146.9      slice_s10_route.rst
 C5      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
+C6      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's

@@ -109,3 +109,21 @@ slice ECO at the same time:
    --- top-synth passed in 127 s
    --- top-early passed in 55 s
    ci: 9 passed, 0 failed
+
+Run C6 ran ``.ci/run`` on a clean clone of commit d6a0e34 with an empty
+home folder. All nine steps passed in 29 minutes 51 seconds. The slice's
+placement step took 885 s against 400 s in run C3, and is the first
+thing to look at to bring CI back towards 20 minutes:
+
+.. code-block:: text
+
+   --- cases-current passed in 5 s
+   --- slice-function passed in 99 s
+   --- top-function passed in 478 s
+   --- slice-place passed in 885 s
+   --- floorplan-check passed in 4 s
+   --- floorplan-bad passed in 3 s
+   --- slice-early passed in 70 s
+   --- top-synth passed in 182 s
+   --- top-early passed in 64 s
+   ci: 9 passed, 0 failed
