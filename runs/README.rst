@@ -31,6 +31,7 @@ T7      top    global route    -148      -            -80   0         -    230.4
 S10     slice  GDS             -227.3    -9,097       -142  0         4    98.0 x 146.9      slice_s10_route.rst
 C5      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 C6      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
+T8      top    clock tree      -172.1    -1,574.6     +3    2,815     -    230.4 x 654.5     top_t8_route.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -46,3 +47,6 @@ overflow is that of the run before M5 kept 95 % of its capacity. T7's
 figures are at global route, where its repair was stopped. S10 is the
 slice of commit 11ecb1a; its figures are from the whole sign-off run with
 extracted parasitics, hold at the fast corner.
+T8 ran the top through make on the finished slice's views. Its setup
+and hold are after the tree with placement parasitics, and its overflow
+is that of global route after 15 of 30 rounds, where it was stopped.

@@ -3,6 +3,10 @@
 include = "signoff/lsic_top.limits.toml"
 design  = "design.json"
 
+# Read flat, the top holds its eight slices, and its checks take several
+# times as long as the slice's
+patience = 3
+
 # clk_axi is divided from clk_core outside the block, its rising edges
 # aligned with every second clk_core rising edge
 related_clocks = [["clk_core", "clk_axi"]]

@@ -31,14 +31,15 @@ proc micron {value} {
     return [expr {round($value * $::clock_dbu)}]
 }
 
-# A placed clock buffer from input net to a new output net.
+# A placed clock buffer from input net to a new output net. The net
+# must not share the buffer's name, which Verilog forbids in one module.
 proc clock_buffer {master name x y input} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block $master $name]
     $inst setLocation [micron $x] [micron $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output

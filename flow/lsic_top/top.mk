@@ -42,7 +42,7 @@ TOP_PLACE_INPUTS     := flow/lsic_top/place.mk flow/lsic_top/new_cells.tcl flow/
 TOP_CTS_INPUTS       := flow/lsic_top/cts.mk flow/lsic_top/pre_cts.tcl flow/lsic_top/post_cts.tcl \
                         flow/lsic_top/clock_trunk.tcl flow/lsic_top/scan_stitch.tcl flow/lsic_top/clock_groups.tcl \
                         flow/lsic_top/legalize.tcl
-TOP_GRT_INPUTS       := flow/lsic_top/route.mk flow/lsic_top/pre_grt.tcl
+TOP_GRT_INPUTS       := flow/lsic_top/route.mk flow/lsic_top/pre_grt.tcl flow/lsic_top/post_grt.tcl
 
 # The views come from the finished slice. SLICE_VIEW_STAGE = place takes
 # them from the placed slice, whose timing models have no clock tree;
@@ -146,10 +146,11 @@ $(TOP_STAMPS)/route-$(top_route_key): $(TOP_STAMPS)/grt-$(top_grt_key)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The slices' layout comes from the finished slice's own GDS.
 $(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/route-$(top_route_key)
 	rm -f $(TOP_STAMPS)/final-*
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 	touch $@
 
 # ===================================================================
@@ -184,3 +185,9 @@ top-report: top-place
 	cat $(TOP_REPORTS)/placed_summary.txt
 
 top: top-check top-report
+
+# Picture of the finished top
+.PHONY: top-image
+top-image: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lsic_top/routed_image.tcl RUN_LOG_NAME_STEM=6_image \
+	    TOP_IMAGE=$(TOP_BUILD)/lsic_top_routed.png
