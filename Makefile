@@ -43,7 +43,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SLICE_SYNTH_INPUTS     := $(SLICE_SOURCES) constraints/lsic_slice.sdc flow/common/asap7.mk \
                           flow/lsic_slice/config.mk flow/lsic_slice/synth.mk
 SLICE_FLOORPLAN_INPUTS := flow/lsic_slice/floorplan.mk flow/lsic_slice/floorplan.tcl flow/lsic_slice/macros.tcl \
-                          flow/lsic_slice/pins.tcl flow/lsic_slice/pin_order.txt flow/lsic_slice/pdn.tcl \
+                          flow/lsic_slice/pins.tcl flow/lsic_slice/pin_order.txt flow/lsic_slice/pdn.tcl flow/lsic_slice/pdn_bridge.tcl \
                           flow/common/scan_swap.tcl
 SLICE_PLACE_INPUTS     := flow/lsic_slice/place.mk flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 
@@ -93,7 +93,7 @@ slice-image: slice-place
 # ===================================================================
 
 SLICE_CTS_INPUTS   := flow/lsic_slice/cts.mk flow/lsic_slice/pre_cts.tcl flow/lsic_slice/post_cts.tcl
-SLICE_GRT_INPUTS   := flow/lsic_slice/route.mk flow/lsic_slice/pre_grt.tcl
+SLICE_GRT_INPUTS   := flow/lsic_slice/route.mk flow/lsic_slice/pre_grt.tcl flow/lsic_slice/grt_layers.tcl
 
 slice_cts_key   := $(call content_key,$(SLICE_CTS_INPUTS),$(slice_place_key))
 slice_grt_key   := $(call content_key,$(SLICE_GRT_INPUTS),$(slice_cts_key))
@@ -133,13 +133,20 @@ $(SLICE_STAMPS)/final-$(slice_final_key): $(SLICE_STAMPS)/route-$(slice_route_ke
 	$(SLICE_ORFS) do-gds
 	touch $@
 
-# Slew, setup and hold repair on the routed slice, into 5_4_eco.odb. It
-# stays out of the chain to GDS: in run S10 its reroute did not converge
-# (see the run record).
+# Slew, setup and hold repair on the routed slice's extracted
+# parasitics, then a new detailed route of every net from its guides,
+# into 5_4_eco.odb. It is not yet in the chain to GDS: no run of it has
+# ended (see run E1).
 $(SLICE_STAMPS)/eco-$(slice_eco_key): $(SLICE_STAMPS)/route-$(slice_route_key)
 	rm -f $(SLICE_STAMPS)/eco-*
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
+
+# The slice's feed points for sign-off's drop analysis, from its grid
+.PHONY: slice-ir-sources
+slice-ir-sources: slice-floorplan
+	SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/lsic_slice.power.toml \
+	    $(OPENROAD) -no_splash -exit scripts/slice_ir_sources.tcl
 
 # ===================================================================
 # Early sign-off of the placed slice

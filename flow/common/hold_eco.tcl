@@ -43,9 +43,7 @@ foreach inst [$block getInsts] {
 # The incremental global route takes the stage's own layer adjustments.
 # Without them it ran over 60 minutes on the dirty nets (run S10).
 remove_fillers
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
+source $::env(ECO_LAYERS_TCL)
 global_route -start_incremental
 
 # Slew and setup first. At global route (run S9) delay cells placed on
@@ -60,8 +58,9 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Only new and resized cells move in legalization, so that few routed
-# nets lose their wires: in run S10 a free legalization touched 8,401.
+# Only new and resized cells move in legalization, so that the guides
+# of other nets still hold: in run S10 a free legalization moved the
+# cells of 8,401 nets.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -76,31 +75,15 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, moved or resized cell loses its wires and is
-# routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "Hold ECO: [dict size $touched] nets to route again"
-
+# The changed nets get new guides, and every signal and clock net is
+# routed again from its guides. Rerouting only the changed nets (run
+# S10) left 807,286 violations after the first detailed route pass.
 global_route -end_incremental
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -23,8 +23,9 @@ proc port_load_net {port} {
     return $net
 }
 
-# The input that drives an output port: its output buffer's A, or the
-# port itself. The tie cell that held the port low is removed.
+# The input that drives an output port: its output buffer's A. A port
+# that the RTL tied low has no buffer, so it gets one beside its pin,
+# and the tie cell is removed.
 proc port_driver_input {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -41,9 +42,19 @@ proc port_driver_input {port} {
             }
         }
     }
-    $bterm disconnect
-    remove_ties $net
-    return $bterm
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $port]_buffer"]
+    set box    [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    return [$buffer findITerm A]
 }
 
 # Delete a tie cell left driving nothing, and its net.

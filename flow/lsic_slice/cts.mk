@@ -11,9 +11,12 @@
 # Placed freely and then legalized, the tree spreads 90 ps in place of
 # 110 at the slow corner. The root nets get no double-spacing rule: the
 # global router charged such a net 200 tracks a gcell over the banks and
-# never converged, and trunks of under 150 um do not need it.
+# never converged, and trunks of under 150 um do not need it. The gated
+# chunk queue branches reached the port registers 120 ps after the
+# tree's mean (run S10), so the levels of gated and free branches are
+# balanced.
 export PRE_CTS_TCL = $(PROJECT)/flow/lsic_slice/pre_cts.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -apply_ndr none
+export CTS_ARGS    = -sink_clustering_enable -balance_levels -repair_clock_nets -no_obstruction_aware -apply_ndr none
 
 # ===================================================================
 # Timing repair on the built tree

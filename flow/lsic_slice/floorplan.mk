@@ -26,6 +26,7 @@ export SLICE_PIN_STRIP          = 2.0
 export SLICE_SOUTH_BAND         = 13.0
 export SLICE_NORTH_BAND         = 14.0
 export SLICE_TOP_BAND           = 3.24
+export SLICE_STACK_GAP          = 0.48
 export MACRO_ROWS_HALO_X        = 1.0
 export MACRO_ROWS_HALO_Y        = 1.08
 export MACRO_PLACEMENT_TCL      = $(PROJECT)/flow/lsic_slice/macros.tcl
@@ -44,6 +45,7 @@ export PIN_ORDER     = $(PROJECT)/flow/lsic_slice/pin_order.txt
 # ===================================================================
 
 export PDN_TCL           = $(PROJECT)/flow/lsic_slice/pdn.tcl
+export POST_PDN_TCL      = $(PROJECT)/flow/lsic_slice/pdn_bridge.tcl
 export MAX_ROUTING_LAYER = M5
 
 # ===================================================================

@@ -107,10 +107,13 @@ foreach row [$block getRows] {
 # It is read with the banks: its read data face the top of channel A.
 set bank_top [expr {$bank_y + $bank_height}]
 set index_height [expr {[[[lindex $index 0] getMaster] getHeight] / double($dbu)}]
-if {$bank_top + $index_height > $north} {
+if {$bank_top + $::env(SLICE_STACK_GAP) + $index_height > $north} {
     utl::error FLW 7004 "slice macros: the index does not fit over bank 0"
 }
-fix_macro [lindex $index 0] $west $bank_top MY
+# A stacked macro stands a few tracks above the one under it. Flush on
+# it, the router reached neither macro's pin nearest the seam (run S10).
+set stack_gap $::env(SLICE_STACK_GAP)
+fix_macro [lindex $index 0] $west [on_track [expr {$bank_top + $stack_gap}]] MY
 
 # ===================================================================
 # Lookup macros, against the north edge
@@ -135,24 +138,24 @@ set center    [expr {max($pair_boundary, $index_east + 2 * $::env(MACRO_ROWS_HAL
 # them leave on M2 to M4: with the macros flush against the edge (run
 # S8), detailed routing found no path over the translation column.
 set top       [expr {$north - $::env(SLICE_TOP_BAND)}]
-set tag_y     [expr {floor(($top - 2 * $tag_height) / 0.048) * 0.048}]
+set tag_y     [expr {floor(($top - 2 * $tag_height - $stack_gap) / 0.048) * 0.048}]
 
 # Ways 2 and 3 put 130 pins on 12 um facing the translation column. Its
 # keep-out alone left them 2 um, too few tracks for their wires to turn
 # south, so the column stands 4 um further east.
 set tag_escape 4.0
 set xlate_x   [expr {$center + $tag_width + 2 * $::env(MACRO_ROWS_HALO_X) + $tag_escape}]
-set xlate_y   [expr {floor(($top - 2 * $xlate_height) / 0.048) * 0.048}]
+set xlate_y   [expr {floor(($top - 2 * $xlate_height - $stack_gap) / 0.048) * 0.048}]
 if {$xlate_y < $bank_top + $::env(SLICE_NORTH_BAND)} {
     utl::error FLW 7003 "slice macros: the lookup macros leave less than the band over the banks"
 }
 
 fix_macro [lindex $tags 0]   [expr {$center - $tag_width}] $tag_y R0
-fix_macro [lindex $tags 1]   [expr {$center - $tag_width}] [expr {$tag_y + $tag_height}] R0
+fix_macro [lindex $tags 1]   [expr {$center - $tag_width}] [on_track [expr {$tag_y + $tag_height + $stack_gap}]] R0
 fix_macro [lindex $tags 2]   $center                        $tag_y MY
-fix_macro [lindex $tags 3]   $center                        [expr {$tag_y + $tag_height}] MY
+fix_macro [lindex $tags 3]   $center                        [on_track [expr {$tag_y + $tag_height + $stack_gap}]] MY
 fix_macro [lindex $xlates 0] $xlate_x                       $xlate_y MY
 # The translation macro is 11.2 um tall, off the 48 nm track pitch, so
 # the upper way is put back on track. Off track, none of its M4 pins
 # could be reached (DRT-0418, run S9).
-fix_macro [lindex $xlates 1] $xlate_x                       [on_track [expr {$xlate_y + $xlate_height}]] MY
+fix_macro [lindex $xlates 1] $xlate_x                       [on_track [expr {$xlate_y + $xlate_height + $stack_gap}]] MY

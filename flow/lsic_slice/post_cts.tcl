@@ -63,9 +63,60 @@ foreach entry $::lsic_macro_clock_pins {
     puts [format "Memory %-28s clock on %s, %.1f um from its driver" $inst_name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+# The tree builder hangs a few registers on a leaf up to 94 um away, on
+# the far side of the bank row, whose clock pins then broke the slew
+# limit (183 ps, run S10). A register more than 30 um from its leaf
+# driver moves to the nearest leaf of the same tree.
+set far_limit [expr {30.0 * [$block getDbUnitsPerMicron]}]
+set roots     [list clk_core]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set moved 0
+foreach root $roots {
+    if {$root ne "clk_core"} {
+        set root [$root getName]
+    }
+    set leaves [lsic_leaf_drivers $root]
+    foreach leaf $leaves {
+        lassign $leaf net driver
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $far_limit} {
+                continue
+            }
+            set best $net
+            foreach other $leaves {
+                lassign $other other_net other_driver
+                lassign [$other_driver getLocation] other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $distance} {
+                    set best     $other_net
+                    set distance $other_distance
+                }
+            }
+            if {$best ne $net} {
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+            }
+        }
+    }
+}
+puts "Moved $moved registers to a nearer leaf of their tree"
+
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
+
 
 # Setup and hold repair
 # The port inputs and the macro pins need up to 80 ps of hold each. The

@@ -1,20 +1,15 @@
 # -------------------------------------------------------------------
-# pre_grt.tcl  Global route capacity and clock layers of the slice
+# pre_grt.tcl  Slew repair and routing layers before global route
 # -------------------------------------------------------------------
 
-# The platform takes 25 % off every layer's capacity. After the tree,
-# global route ended at 438 overflows with that, all at channel B's two
-# ends and over banks 1 and 2, at 55 % use of M2 and 71 % of M3. M4 and
-# M5 carry few pins in the slice, only the macro pins on M4. The
-# reduction is cut to 15 % on M2 and M3 and to 10 % on M4 and M5, and
-# the detailed router takes the local crowding. With the clock pin off
-# the pin strip, 19 of the last 27 overflows were on M5 at the north end
-# of channel B, at 34 % use of M5 overall, so M5 keeps 95 % (run S9).
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.05
+# Slew repair on the restitched chains
+# The chains are stitched again by clock leaf after the tree, and in
+# run S10 some scan inputs were left on 100 um wires at 730 ps of slew.
+# The repair runs here, in a new session: in the clock tree step, after
+# the netlist edits, repair_design stopped with a segmentation fault.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
 
-# Clock leaves may use M2 and M3 as the signals do. Held to M4 and M5,
-# they took the horizontal tracks at the channel ends, where the fakeram
-# views leave no other way across.
-set_routing_layers -clock M2-M5
+source [file join [file dirname [info script]] grt_layers.tcl]

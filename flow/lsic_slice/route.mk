@@ -3,6 +3,7 @@
 # -------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/lsic_slice/pre_grt.tcl
+export ECO_LAYERS_TCL       = $(PROJECT)/flow/lsic_slice/grt_layers.tcl
 
 # After the tree, hold at the global route's parasitics read down to
 # -132 ps on 1,148 shift inputs, and the resizer's repair there, with
@@ -14,4 +15,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # A few single-track overflows at a channel end are left to the
 # detailed router, which moves wires within its own boxes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
