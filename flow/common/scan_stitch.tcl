@@ -24,8 +24,11 @@ proc port_load_net {port} {
 }
 
 # The input that drives an output port: its output buffer's A. A port
-# that the RTL tied low has no buffer, so it gets one beside its pin,
-# and the tie cell is removed.
+# that the RTL tied low has no buffer, so it gets one beside its pin on
+# a net of its own. Synthesis may share one tie cell between the port
+# and other constant inputs, so the tie is removed only once it drives
+# nothing. Driving the shared net from the buffer broke the function of
+# 1,521 registers (run S12).
 proc port_driver_input {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -42,18 +45,17 @@ proc port_driver_input {port} {
             }
         }
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
+    $bterm disconnect
+    remove_ties $net
+    set name   [string map {[ _ ] {}} $port]
+    set output [odb::dbNet_create $block "${name}_output"]
+    $bterm connect $output
     set master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
-    set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $port]_buffer"]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
     set box    [$bterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
+    [$buffer findITerm Y] connect $output
     return [$buffer findITerm A]
 }
 
