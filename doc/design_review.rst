@@ -87,10 +87,13 @@ The table below lists the first review's findings.
      - Banks turned on their side lose their supply connection.
      - serious
      - The banks stay unrotated, in two facing pairs with vertical channels.
-     - the slice's whole sign-off run S10: grid passed (7 of 7), IR failed
-       with 5.9 % on VDD and 15.0 % on VSS against 0.5 %, worst over the
-       tag ways and at the north macros, where the core grid's straps stop
-       at the macro keep-outs (open)
+     - the slice's whole sign-off runs: in S10 grid passed (7 of 7) and
+       IR failed with 5.9 % on VDD and 15.0 % on VSS against 0.5 %, as the
+       core grid's straps stopped at the macro keep-outs and no strap
+       crossed a macro. In S12 every macro has straps in line with the
+       core's, and IR read 2.5 % on VDD and 7.8 % on VSS, worst at the
+       translation and tag ways, which draw their current from top feeds
+       21.6 um apart (open)
    * - R10
      - The L2 port registers and the north stations, 600 um apart, see
        different clock arrivals, so one port budget fails.

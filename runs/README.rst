@@ -32,6 +32,9 @@ S10     slice  GDS             -227.3    -9,097       -142  0         4    98.0 
 C5      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 C6      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 T8      top    clock tree      -172.1    -1,574.6     +3    2,815     -    230.4 x 654.5     top_t8_route.rst
+S11     slice  global route    -         -            -     81        -    98.0 x 146.9      slice_s12_grid.rst
+S12     slice  GDS             -448.2    -28,760      -265  0         1    98.0 x 146.9      slice_s12_grid.rst
+E1      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s12_grid.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -50,3 +53,8 @@ extracted parasitics, hold at the fast corner.
 T8 ran the top through make on the finished slice's views. Its setup
 and hold are after the tree with placement parasitics, and its overflow
 is that of global route after 15 of 30 rounds, where it was stopped.
+S11 and S12 are the slice of commit b235fe2 from its floorplan on, and
+S12's figures are from the whole sign-off run on its database. Its
+layout failed the ``rtl`` check (a scan output buffer on a shared tie
+net) and is not kept. E1 is the ECO stage on a copy of the routed S10
+database, stopped during its detailed route.

@@ -73,7 +73,56 @@ setup was -22.0 ps (TNS -61 ps) and hold +5.1 ps at the slow corner, against
 Detailed route
 ==============
 
-DETAILED_ROUTE_PLACEHOLDER
+Detailed route took 2 h 36 min at eight threads, while the top's global
+route and run E1 shared the machine. It fell to 76 violations after
+nine passes, then spent 32 minutes on one worker in the ninth pass and
+six minutes in a later one, and ended after 64 passes with one marker:
+an M4 spacing between a wire and bank 3's pin edge (78.195, 78.012 um).
+The stacked macros had no marker. Finish and GDS followed.
+
+.. image:: lsic_slice_s12_routed.png
+
+Sign-off run
+============
+
+``signoff run signoff/lsic_slice.toml -D results=...`` on the S12 database
+(out folder build/signoff/lsic_slice) gave SIGNOFF FAIL. The table gives
+the checks that moved against S10.
+
+==========  ===============================  ================================
+Check       S10                              S12
+==========  ===============================  ================================
+rtl         pass                             fail: 1,521 registers, evt_hit
+routing     4 markers                        1 marker
+ir          VDD 5.9 %, VSS 15.0 %            VDD 2.5 %, VSS 7.8 %
+setup       -227.3 ps, 98 endpoints          -448.2 ps, 367 endpoints
+hold        -142.5 ps at FF                  -265.0 ps at SS, 558 endpoints
+port skew   120 ps                           97.3 ps
+clock slew  183 ps at 21 pins                144 ps at 58 pins
+electrical  514 pins over 320 ps             509 pins over 320 ps, 10 over
+                                             capacitance, scan_in[2] with
+                                             no buffer
+==========  ===============================  ================================
+
+The ``rtl`` check found the final netlist unlike the RTL. Change 6 gave
+each tied-low scan output a buffer on the port's existing net, and
+synthesis had put the port on the same tie net as other constant inputs,
+among them the tag ways' enables. The buffer then drove the chain's
+last flip-flop onto all of them. The scan stitch now gives the port a
+net of its own and removes the tie only once it drives nothing. With
+the fix, the slice was placed again from the same synthesis.
+S12's layout is not kept as the slice's result: S10 stays the reference
+until the slice is routed again.
+
+The worse slack is in part a result of that fault, since the ties fed
+logic in the install and lookup paths, and in part of hold buffers on
+the ``install_data`` nets that drive long wires across the channels
+(``hold5828``, 38.6 fF against 23.0 fF). Those figures are read again
+once the slice is routed with the fix.
+
+With the fix, ``signoff run signoff/lsic_slice.toml --only rtl`` on the
+placed database of the same synthesis passed (6 of 6 items, out folder
+build/so_rtl_fix). The slice has not been routed with the fix.
 
 ECO on the routed database (run E1)
 ===================================

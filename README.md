@@ -14,8 +14,12 @@ four mirrored rows on a vertical spine.
 **The design is not signed off.** The slice is routed and has a GDS, and
 its whole `signoff` run gives SIGNOFF OPEN: it fails routing, IR drop,
 slack, clocks and electrical checks, each listed in signoff/pending with
-its figure and cause (run S10). The top has its clock trunk, scan chains
-and global route (run T7), but no detailed route, GDS or whole sign-off
+its figure and cause (run S10). Run S12 routed the slice again with a
+reworked grid and clock tree, and its sign-off run failed the `rtl`
+check on a fault of the scan stitch, which is fixed but not yet routed,
+so S10 stays the slice's reference. The top has its clock trunk, scan
+chains and a global route that converged in T7 but not in T8 on the
+finished slice's views; it has no detailed route, GDS or whole sign-off
 run. The RTL is frozen at commit 9506f99.
 
 ## Targets and results
@@ -35,8 +39,8 @@ runs/signoff.csv.
 | North-station and L2-port clock arrival | within 30 ps of their mean | -6.3 to +13.3 ps (slow), -6.2 to +7.7 ps (fast), placement parasitics | T7 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10 |
 | Die, channels between rows | at most 10 um | 230.36 x 654.48 um, 2.70 um channels | C2 |
-| Slice routing | no marker | 4 M4 markers at stacked macros (open) | S10 |
-| Slice static IR drop | 0.5% | VDD 5.9%, VSS 15.0% (open) | S10 |
+| Slice routing | no marker | 4 M4 markers at stacked macros (open); 1 at bank 3's pin edge with 0.48 um between stacked macros | S10, S12 |
+| Slice static IR drop | 0.5% | VDD 5.9%, VSS 15.0% (open); VDD 2.5%, VSS 7.8% with straps over the macros, worst at the north macros | S10, S12 |
 | Slice DRC and LVS | as the limits say | pass (DRC on the 36 windows that the command samples) | S10 |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
@@ -50,14 +54,19 @@ runs/signoff.csv.
 
 ## Open items
 
-- Slice: the IR drop (review finding R9), because the core grid's M5
-  straps stop at the macro keep-outs and the macro grid has none of its
-  own; the gap between stacked macros; the ECO stage on the routed
-  database (`make slice-eco`), whose incremental global route did not end
-  in 60 minutes; the chunk queue's gated ring subtrees (clock slew, port
-  skew); the scan outputs' buffers.
-- Top: detailed route, GDS with the slice's GDS, hold repair at global
-  route, the shift paths after lockup latches and the `scan_out` wires, the
+- Slice: a new route with the fixed scan stitch, and its sign-off run.
+  The IR drop at the north macros (review finding R9): the macros draw
+  42 of the slice's 47.8 mW, and the top feeds each slice strap only
+  every 21.6 um, so the 0.5% limit needs feeds every 5.4 um over them,
+  a change of the top's grid. The ECO stage (`make slice-eco`), which
+  now routes every net again from its guides and has not yet ended once
+  (run E1). Clock slew and port skew at the chunk queue and the install
+  registers; hold buffers that drive long wires across the channels.
+- Top: global route on the finished slice's views, which did not
+  converge in T8 (2,815 overflows after 15 rounds, with 3,128 hold
+  buffers from the longer slice insertion), hold repair at global
+  route (`post_grt.tcl`, tried only in a scratch session), detailed
+  route, GDS with the slice's GDS, the shift paths after lockup latches and the `scan_out` wires, the
   whole sign-off run, and the scan shift check on its final netlist.
 - Flat timing (`make flat-timing`), the port budgets in the eight contexts
   and the skew report (`make clock-skew`) read the sign-off runs' final
@@ -90,12 +99,14 @@ netlist, whose slice views then come from the placed slice
 |---|---|
 | `make slice-place`, `make slice-report`, `make slice-image` | slice synthesis, floorplan and placement; figures; picture |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final` | slice clock tree, global route, detailed route, finish and GDS |
-| `make slice-eco` | slew, setup and hold repair on the routed slice, into 5_4_eco.odb, outside the chain to GDS |
+| `make slice-eco` | slew, setup and hold repair on the routed slice and a new detailed route from the guides, into 5_4_eco.odb, outside the chain to GDS |
 | `make slice-ir-sources` | writes signoff/lsic_slice.power.toml, the slice's feed points at the top's via stacks |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | slice views, top synthesis to GDS (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
 | `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session |
 | `make reset-x-check` | four-state reset simulation of both levels |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
+| `make scan-check-top-final`, `make test-scan-check-top-final` | scan shift through the eight chains of the finished top, and its broken-chain test; not yet run (no finished top) |
+| `make top-image` | picture of the finished top |
 | `make flat-timing`, `make clock-skew` | flat timing with the slice port budgets in all eight contexts, and the skew report, on the sign-off runs' netlists and parasitics (`-placed` variants on placed databases) |
 | `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks; it has not been run whole |
 | `make test-reset-x-check`, `test-scan-check-slice`, `test-floorplan-check`, `test-flat-timing`, `test-clock-skew` | each own check on its bad input, which must fail |
