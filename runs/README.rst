@@ -35,6 +35,7 @@ T8      top    clock tree      -172.1    -1,574.6     +3    2,815     -    230.4
 S11     slice  global route    -         -            -     81        -    98.0 x 146.9      slice_s12_grid.rst
 S12     slice  GDS             -448.2    -28,760      -265  0         1    98.0 x 146.9      slice_s12_grid.rst
 E1      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s12_grid.rst
+C7      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's

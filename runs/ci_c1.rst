@@ -127,3 +127,21 @@ thing to look at to bring CI back towards 20 minutes:
    --- top-synth passed in 182 s
    --- top-early passed in 64 s
    ci: 9 passed, 0 failed
+
+Run C7 ran ``.ci/run`` on a clean clone of commit f069b3a with an empty
+home folder, on an otherwise idle machine. All nine steps passed in 29
+minutes 29 seconds. The slice's placement step took 877 s, close to C6's
+885 s, so its length does not come from a shared machine:
+
+.. code-block:: text
+
+   --- cases-current passed in 4 s
+   --- slice-function passed in 105 s
+   --- top-function passed in 506 s
+   --- slice-place passed in 877 s
+   --- floorplan-check passed in 3 s
+   --- floorplan-bad passed in 3 s
+   --- slice-early passed in 65 s
+   --- top-synth passed in 148 s
+   --- top-early passed in 58 s
+   ci: 9 passed, 0 failed
