@@ -2,9 +2,13 @@
 # pre_cts.tcl  Clock wire parasitics for the tree builder
 # -------------------------------------------------------------------
 
-# The platform estimates clock wires at about 51 ohm/um, while the tree
-# is routed on M4 and M5 at about 20. The tree is sized for M5.
-set_wire_rc -clock -layer M5
+# Clock wires are routed on M2 to M5 (grt_layers.tcl), through the bands
+# round the banks. In run S12 the tree was sized for M5 alone (19 ohm/um)
+# and the extracted gated ring branches came out at 30 to 40 ohm/um with
+# their vias: their registers were clocked 330 ps after the free tree's
+# at the fast corner, which the tree step had balanced to within a few
+# picoseconds. The tree is sized for the routed mix.
+set_wire_rc -clock -resistance 0.038 -capacitance 0.178
 
 # The tree builder puts the memories on a macro tree of their own and
 # balances it against the registers with delay buffers, which in run S8
