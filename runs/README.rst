@@ -36,6 +36,10 @@ S11     slice  global route    -         -            -     81        -    98.0 
 S12     slice  GDS             -448.2    -28,760      -265  0         1    98.0 x 146.9      slice_s12_grid.rst
 E1      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s12_grid.rst
 C7      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
+S13     slice  detailed route  -259.7    -10,000.9    -189  0         -    98.0 x 146.9      slice_s13_route.rst
+S14     slice  global route    -         -            -     2,420     -    98.0 x 146.9      slice_s13_route.rst
+E2      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s13_route.rst
+T9      top    global route    -575.1    -5,681       -15   0         -    230.4 x 654.5     top_t9_trunk.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -59,3 +63,10 @@ S12's figures are from the whole sign-off run on its database. Its
 layout failed the ``rtl`` check (a scan output buffer on a shared tie
 net) and is not kept. E1 is the ECO stage on a copy of the routed S10
 database, stopped during its detailed route.
+S13 is the slice of commit 709ab33 from its placement on. Its setup,
+TNS and hold are at global route with the router's parasitics (hold at
+the fast corner); its detailed route had not ended when it was recorded.
+S14 is S13 with the clock gates split at the bank pairs, and E2 the ECO
+stage on a copy of the routed S12 database.
+T9 is the top's tree rebuilt on T8's placement; its figures are after
+repair at global route, most of the setup miss on half-cycle shift paths.

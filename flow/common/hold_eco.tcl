@@ -37,7 +37,13 @@ report_tns
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
 
 # The incremental global route takes the stage's own layer adjustments.
@@ -75,15 +81,50 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The changed nets get new guides, and every signal and clock net is
-# routed again from its guides. Rerouting only the changed nets (run
-# S10) left 807,286 violations after the first detailed route pass.
-global_route -end_incremental
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Only the nets of added, removed, resized or moved cells are routed
+# again. Routing every net again from its guides (run E1) took as long
+# as the first detailed route.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] location master nets
+        set now {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend now [[$iterm getNet] getName]
+            }
+        }
+        if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $nets eq $now} {
+            continue
+        }
+        foreach net_name $nets {
+            dict set dirty $net_name 1
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set dirty [[$iterm getNet] getName] 1
+        }
     }
 }
+dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        foreach net_name [lindex $entry 2] {
+            dict set dirty $net_name 1
+        }
+    }
+}
+set rerouted 0
+foreach net_name [dict keys $dirty] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: $rerouted nets routed again"
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -129,3 +129,121 @@ proc group_arrivals {taps insertion} {
     }
     return $result
 }
+
+# ===================================================================
+# Pads
+# ===================================================================
+
+# Pads in front of an instance's clock input, at its location, each of
+# the given master. Returns the new pads' names, to which insert_buffer
+# appends a number.
+set ::pad_numbers [dict create]
+proc add_pads {inst master count prefix} {
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set names {}
+    for {set index 0} {$index < $count} {incr index} {
+        dict incr ::pad_numbers $prefix
+        set name ${prefix}_[dict get $::pad_numbers $prefix]_
+        insert_buffer -buffer_cell $master -load_pins [list [$inst getName]/A] \
+            -location $location -buffer_name $name -net_name $name
+        lappend names [[[[[$inst findITerm A] getNet] getFirstOutput] getInst] getName]
+    }
+    return $names
+}
+
+# Mean delay of the pads of each master for each scene, in ps, from the
+# arrival at the input to that at the output. A master without pads
+# keeps its default.
+proc pad_steps {pads defaults} {
+    set steps $defaults
+    dict for {master names} $pads {
+        set sums [dict create]
+        foreach name $names {
+            set before [pin_arrivals [get_pins $name/A]]
+            set after  [pin_arrivals [get_pins $name/Y]]
+            dict for {scene time} $after {
+                dict lappend sums $scene [expr {$time - [dict get $before $scene]}]
+            }
+        }
+        dict for {scene values} $sums {
+            dict set steps $master $scene [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    return $steps
+}
+
+# Count of pads of each master that brings a group nearest its targets
+# at the worse scene. The masters differ in their ratio of fast to slow
+# delay, so a mix of them can match both scenes.
+proc pad_plan {deficits steps limit} {
+    set masters [dict keys $steps]
+    set first   [lindex $masters 0]
+    set second  [lindex $masters 1]
+    set best       [dict create $first 0]
+    set best_error inf
+    set best_total 0
+    for {set one 0} {$one <= $limit} {incr one} {
+        for {set two 0} {$one + $two <= $limit && ($two == 0 || $second ne "")} {incr two} {
+            set error 0.0
+            dict for {scene deficit} $deficits {
+                set delay [expr {$one * [dict get $steps $first $scene]}]
+                if {$two} {
+                    set delay [expr {$delay + $two * [dict get $steps $second $scene]}]
+                }
+                set error [expr {max($error, abs($deficit - $delay))}]
+            }
+            if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && $one + $two < $best_total)} {
+                set best_error $error
+                set best_total [expr {$one + $two}]
+                set best [dict create $first $one]
+                if {$second ne ""} {
+                    dict set best $second $two
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# ===================================================================
+# Padding targets
+# ===================================================================
+
+# Useful skew of the slices at a scene, in ps
+proc slice_skew {scene} {
+    return [expr {$scene eq "slow" ? $::env(TOP_SLICE_SKEW) : 0.0}]
+}
+
+# Arrival that the clk_core registers are padded to: the latest
+# register group, or the latest slice pair less its skew.
+proc pad_target {arrivals groups scene} {
+    set latest -inf
+    foreach group $groups {
+        set time [lindex [dict get $arrivals $group $scene] 0]
+        if {[string match slices* $group]} {
+            set time [expr {$time - [slice_skew $scene]}]
+        } elseif {$group eq "axi"} {
+            continue
+        }
+        set latest [expr {max($latest, $time)}]
+    }
+    return $latest
+}
+
+# Scenes at which a group is balanced. clk_axi meets clk_core only at
+# the crossing with the south band, which must hold at every corner.
+proc pad_scenes {group scenes} {
+    return [expr {$group eq "axi" ? $::env(CORNERS) : $scenes}]
+}
+
+# Arrival that a group is padded to
+proc pad_goal {group scene arrivals target} {
+    if {$group eq "axi"} {
+        return [lindex [dict get $arrivals south $scene] 0]
+    }
+    if {[string match slices* $group]} {
+        return [expr {$target + [slice_skew $scene]}]
+    }
+    return $target
+}

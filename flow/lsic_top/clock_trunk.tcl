@@ -5,11 +5,11 @@
 # The trunk runs from the clk_core pin up the spine to the middle of
 # the die and splits there into a north and a south branch, so that the
 # north stations and the L2 port, the two ends of the port budgets, are
-# about the same distance from the split. Each branch node feeds the
-# taps of its row: the row stations, their fill clock gate and the
-# row's two slices. The tree builder grows only the register taps
-# (-clk_nets); the trunk and the slice taps are left as built, and
-# post_cts.tcl pads the early taps.
+# about the same distance from the split. The register taps hang below
+# register heads, which post_cts.tcl pads up to the slices' insertion,
+# so that the registers below a head share that delay. The tree builder
+# grows only the register taps (-clk_nets); the trunk and the slice
+# taps are left as built.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -111,7 +111,7 @@ foreach group {south l2 l2_gate} {
 }
 
 # ===================================================================
-# Trunk to the split and the two branches
+# Trunk to the split and the branches
 # ===================================================================
 
 # The split stands between rows 1 and 2. Repeaters are spaced evenly
@@ -127,24 +127,47 @@ proc run_to {name from to x net} {
     return $net
 }
 
+# Branch nodes by height, from the split to each stop in turn
+proc branches {start x prefix heights split} {
+    set nodes [dict create]
+    foreach branch {north south} {
+        if {$branch eq "north"} {
+            set stops [lmap y $heights {expr {$y > $split ? $y : [continue]}}]
+        } else {
+            set stops [lreverse [lmap y $heights {expr {$y < $split ? $y : [continue]}}]]
+        }
+        set net  $start
+        set from $split
+        foreach y $stops {
+            set net [run_to ${prefix}${branch}_[format %.0f $y] $from $y $x $net]
+            dict set nodes $y $net
+            set from $y
+        }
+    }
+    return $nodes
+}
+
 set root  [clock_buffer $::clock_trunk_master clock_root $axis [expr {$port_y + 2.0}] $core_net]
 set trunk [run_to trunk [expr {$port_y + 2.0}] $split [expr {$axis - $offset}] $root]
 
-set nodes   [dict create]
-set heights [lsort -unique -real [lmap {group anchor} $anchors {lindex $anchor 0}]]
-foreach branch {north south} {
-    if {$branch eq "north"} {
-        set stops [lmap y $heights {expr {$y > $split ? $y : [continue]}}]
-    } else {
-        set stops [lreverse [lmap y $heights {expr {$y < $split ? $y : [continue]}}]]
+# With TOP_REGISTER_HEAD = node, the slices and the registers of a row
+# share the branches, and each node has a register head. With split,
+# one register head at the split drives branches of the registers'
+# own, and the slices take separate branches from the trunk.
+set slice_heights    [lsort -unique -real [lmap {group anchor} [dict filter $anchors key slices*] {lindex $anchor 0}]]
+set register_heights [lsort -unique -real [lmap {group anchor} [dict filter $anchors script {group anchor} {
+    expr {![string match slices* $group]}
+}] {lindex $anchor 0}]]
+if {$::env(TOP_REGISTER_HEAD) eq "node"} {
+    set slice_nodes    [branches $trunk [expr {$axis + $offset}] "" [lsort -unique -real [concat $slice_heights $register_heights]] $split]
+    set register_nodes [dict create]
+    dict for {y net} $slice_nodes {
+        dict set register_nodes $y [clock_buffer $::clock_trunk_master clock_head_[format %.0f $y] [expr {$axis + 3 * $offset}] $y $net]
     }
-    set net  $trunk
-    set from $split
-    foreach y $stops {
-        set net [run_to ${branch}_[format %.0f $y] $from $y [expr {$axis + $offset}] $net]
-        dict set nodes $y $net
-        set from $y
-    }
+} else {
+    set head           [clock_buffer $::clock_trunk_master clock_head_split [expr {$axis + $offset}] $split $trunk]
+    set register_nodes [branches $head [expr {$axis + $offset}] "" $register_heights $split]
+    set slice_nodes    [branches $trunk [expr {$axis + 3 * $offset}] slice_ $slice_heights $split]
 }
 
 # ===================================================================
@@ -157,7 +180,8 @@ foreach branch {north south} {
 set tree_nets {}
 dict for {group anchor} $anchors {
     lassign $anchor y x
-    set tap [clock_buffer $tap_master clock_tap_$group $x $y [dict get $nodes $y]]
+    set input [dict get [expr {[string match slices* $group] ? $slice_nodes : $register_nodes}] $y]
+    set tap   [clock_buffer $tap_master clock_tap_$group $x $y $input]
     foreach iterm [dict get $sinks $group] {
         $iterm disconnect
         $iterm connect $tap

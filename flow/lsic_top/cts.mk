@@ -16,6 +16,13 @@ export TOP_LOCKUP_LATCH     = DLLx2_ASAP7_75t_R
 export TOP_LEGALIZE_ARGS    = $(DETAIL_PLACEMENT_ARGS)
 export PRE_CTS_TCL          = $(TOP_FLOW)/pre_cts.tcl
 
+# The registers hang below a register head at each branch node (node),
+# which the row's slices do not share, or below one head at the split,
+# with branches of their own (split). Split took 3,225 hold buffers
+# against node's 3,033, because the slices' outputs into the rows then
+# share only the trunk with their capturing registers.
+export TOP_REGISTER_HEAD    = node
+
 # The spine's repeaters stand about 100 um apart, and few of its
 # segments are longer than this.
 export TOP_SCAN_WIRE_LENGTH = 150
@@ -32,14 +39,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # Tap padding and timing repair on the built tree
 # ===================================================================
 
-# Padding buffers go in front of the early taps until every group is
-# within half a pad of the latest at the slow corner. They are the
-# tap's own cell, so that padding one tap leaves the others' arrival
-# unchanged. A pad takes about 30 ps at the slow corner, and the first
-# one of each group measures it.
-export TOP_PAD_BUFFER       = $(TOP_TAP_BUFFER)
-export TOP_PAD_STEP         = 30
-export TOP_PAD_ROUNDS       = 12
+# Pads go in front of the register heads and the early taps. The tap's
+# own cell is the pad, and clk_axi's tap takes some SLVT pads as well,
+# whose fast to slow ratio of delay (0.65, against 0.53) lets it match
+# the south band at both corners. The first pads are counted at about
+# these delays, in ps at the slow corner, and the later ones at the
+# measured delay. clk_core is balanced at the slow corner only, and
+# the slices are clocked TOP_SLICE_SKEW (ps, slow corner) later than
+# its registers.
+export TOP_PAD_BUFFER      = $(TOP_TAP_BUFFER)
+export TOP_PAD_STEP        = 30
+export TOP_SLVT_PAD_BUFFER = BUFx8_ASAP7_75t_SL
+export TOP_SLVT_PAD_STEP   = 20
+export TOP_PAD_ROUNDS      = 12
+export TOP_PAD_CORNERS     = slow
+export TOP_SLICE_SKEW      = 80
 
 # Tap sizes tried for the final trim
 export TOP_TAP_TRIM_BUFFERS = BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \

@@ -17,24 +17,25 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 
 # ===================================================================
-# Tap padding
+# Register heads
 # ===================================================================
 
-# The rows next to the split come off the trunk earlier than the two
-# ends, the taps' trees differ in depth and clk_axi has no trunk. Buffers
-# go in front of every tap whose sinks arrive early at the slow corner
-# until all groups are within half a pad of the latest. A slice pair
-# counts its clock pins plus the insertion of the slice's timing model.
-# A model without a tree has an unbuffered clock pin of about 1 pF, so
-# its slices are then left out.
+# The slices' clock insertion (about 440 ps at the slow corner) goes in
+# front of the register heads, where the register taps below a head
+# share it, so that it adds no hold pessimism between them. It is
+# counted at the slow corner, in the tap's own cell. At the fast corner
+# the registers then run some 50 ps ahead of the slices, which took the
+# hold buffers from 4,498 (balanced at both corners with SLVT pads) to
+# 3,033, because the slices' outputs and the port inputs are the hold
+# paths. A slice pair counts its clock pins plus the insertion of the
+# slice's timing model. A model without a tree has an unbuffered clock
+# pin of about 1 pF, so its slices are then left out.
 estimate_parasitics -placement
 
-set taps       [clock_taps]
-set insertion  [slice_insertion]
-set pad_master $::env(TOP_PAD_BUFFER)
-set pads       [dict create]
-set steps      [dict create]
-set balanced   [dict keys $taps]
+set taps      [clock_taps]
+set insertion [slice_insertion]
+set balanced  [dict keys $taps]
+set scenes    $::env(TOP_PAD_CORNERS)
 if {[dict size $insertion]} {
     puts "Slice clock insertion from the views: $insertion"
 } else {
@@ -42,54 +43,120 @@ if {[dict size $insertion]} {
     set balanced [lsearch -all -inline -not -glob $balanced slices*]
 }
 
-# The target is the latest group before padding. A pad has the tap's
-# own input, so the trunk's load does not change. The first pad of a
-# group measures the pad delay, the next rounds fill whole pads short
-# of the target, and the last pad goes in only if it ends nearer, so a
-# group ends within about half a pad of the target.
+set tap_master    $::env(TOP_PAD_BUFFER)
+set slvt_master   $::env(TOP_SLVT_PAD_BUFFER)
+set defaults [dict create \
+    $tap_master    [dict create slow $::env(TOP_PAD_STEP) fast [expr {$::env(TOP_PAD_STEP) * 0.53}]] \
+    $slvt_master   [dict create slow $::env(TOP_SLVT_PAD_STEP) fast [expr {$::env(TOP_SLVT_PAD_STEP) * 0.65}]]]
+set pads [dict create]
+
+proc latest {arrivals groups scene} {
+    return [tcl::mathfunc::max {*}[lmap group $groups {lindex [dict get $arrivals $group $scene] 0}]]
+}
+
+# Taps by the register head above them
+set heads [dict create]
+dict for {group tap} $taps {
+    set inst $tap
+    while {[set driver [[[$inst findITerm A] getNet] getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match clock_head_* [$inst getName]]} {
+            if {$group in $balanced} {
+                dict lappend heads [$inst getName] $group
+            }
+            break
+        }
+    }
+}
+
+# The first round takes three quarters of the plan, before the pads'
+# own delay is measured.
 set arrivals [group_arrivals $taps $insertion]
-set target   [tcl::mathfunc::max {*}[lmap group $balanced {lindex [dict get $arrivals $group slow] 0}]]
-for {set round 1} {$round <= $::env(TOP_PAD_ROUNDS)} {incr round} {
-    set added [dict create]
-    foreach group $balanced {
-        set deficit [expr {$target - [lindex [dict get $arrivals $group slow] 0]}]
-        if {[dict exists $steps $group]} {
-            set ratio [expr {$deficit / [dict get $steps $group]}]
-            set count [expr {$ratio < 1.5 ? round($ratio) : int($ratio)}]
-        } else {
-            set count [expr {$deficit > $::env(TOP_PAD_STEP) / 2.0 ? 1 : 0}]
+set target   [pad_target $arrivals $balanced slow]
+set shared   [dict create]
+for {set round 1} {[dict size $insertion] && $round <= $::env(TOP_PAD_ROUNDS)} {incr round} {
+    set steps [dict filter [pad_steps $pads $defaults] key $tap_master]
+    set added 0
+    dict for {name groups} $heads {
+        set deficits [dict create slow [expr {$target - [latest $arrivals $groups slow]}]]
+        set count    [dict get [pad_plan $deficits $steps 40] $tap_master]
+        if {$round == 1} {
+            set count [expr {int(0.75 * $count)}]
         }
         if {$count < 1} {
             continue
         }
-        set tap   [dict get $taps $group]
-        lassign [$tap getLocation] x y
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        for {set index 0} {$index < $count} {incr index} {
-            dict incr pads $group
-            set name clock_pad_[regsub -all {[^A-Za-z0-9]+} $group _]_[dict get $pads $group]_
-            insert_buffer -buffer_cell $pad_master -load_pins [list [$tap getName]/A] \
-                -location $location -buffer_name $name -net_name $name
-        }
-        dict set added $group $count
+        set head [[ord::get_db_block] findInst $name]
+        dict lappend pads $tap_master {*}[add_pads $head $tap_master $count clock_pad_[string range $name 6 end]]
+        dict incr shared $name $count
+        incr added $count
     }
-    if {![dict size $added]} {
+    if {!$added} {
         break
     }
     estimate_parasitics -placement
-    set previous $arrivals
     set arrivals [group_arrivals $taps $insertion]
-    dict for {group count} $added {
-        set gain [expr {[lindex [dict get $arrivals $group slow] 0] - [lindex [dict get $previous $group slow] 0]}]
-        dict set steps $group [expr {max(5.0, $gain / $count)}]
-    }
 }
-dict for {group count} $pads {
+dict for {name count} $shared {
+    puts [format "Clock %-16s padded by %3d buffers" $name $count]
+}
+
+# ===================================================================
+# Tap padding
+# ===================================================================
+
+# The taps' trees differ in depth and the rows come off the branches
+# at different heights. Each early clk_core tap gets the pads that bring
+# its group nearest the latest group at the corners of TOP_PAD_CORNERS.
+# clk_axi has no trunk and meets clk_core only at the crossing with the
+# south band, so its tap gets the mix of RVT and SLVT pads that matches
+# the south band at both corners. A pad has the tap's own input, so the
+# branch's load does not change.
+#
+# The slices are clocked TOP_SLICE_SKEW later than the registers. Their
+# outputs into the row stations missed hold by up to 131 ps before
+# repair and took most of the hold buffers, which stand in the crowded
+# top of each row's spine, while every path into a slice kept at least
+# 77 ps of hold slack and the outputs over 1 ns of setup slack.
+set target [dict create]
+foreach scene $::env(CORNERS) {
+    dict set target $scene [pad_target $arrivals $balanced $scene]
+}
+set tap_pads [dict create]
+for {set round 1} {$round <= $::env(TOP_PAD_ROUNDS)} {incr round} {
+    set steps [pad_steps $pads $defaults]
+    set added 0
+    foreach group $balanced {
+        set deficits [dict create]
+        foreach scene [pad_scenes $group $scenes] {
+            set goal [pad_goal $group $scene $arrivals [dict get $target $scene]]
+            dict set deficits $scene [expr {$goal - [lindex [dict get $arrivals $group $scene] 0]}]
+        }
+        dict for {master count} [pad_plan $deficits $steps 40] {
+            if {$round == 1} {
+                set count [expr {int(0.75 * $count)}]
+            }
+            if {$count < 1} {
+                continue
+            }
+            set prefix clock_pad_[regsub -all {[^A-Za-z0-9]+} $group _]
+            dict lappend pads $master {*}[add_pads [dict get $taps $group] $master $count $prefix]
+            dict incr tap_pads $group $count
+            incr added $count
+        }
+    }
+    if {!$added} {
+        break
+    }
+    estimate_parasitics -placement
+    set arrivals [group_arrivals $taps $insertion]
+}
+dict for {group count} $tap_pads {
     puts [format "Clock tap %-10s padded by %3d buffers" $group $count]
 }
 
-# A pad is about 30 ps at the slow corner. Each tap then takes the size
-# that brings its group nearest the target, which trims a few more.
+# Each tap then takes the size that brings its group nearest the
+# target at the worse corner, which trims a few more picoseconds.
 set trim [dict create]
 foreach name $::env(TOP_TAP_TRIM_BUFFERS) {
     set master [[ord::get_db] findMaster $name]
@@ -99,7 +166,11 @@ foreach name $::env(TOP_TAP_TRIM_BUFFERS) {
     estimate_parasitics -placement
     set arrivals [group_arrivals $taps $insertion]
     foreach group $balanced {
-        set error [expr {abs([lindex [dict get $arrivals $group slow] 0] - $target)}]
+        set error 0.0
+        foreach scene [pad_scenes $group $scenes] {
+            set goal  [pad_goal $group $scene $arrivals [dict get $target $scene]]
+            set error [expr {max($error, abs([lindex [dict get $arrivals $group $scene] 0] - $goal))}]
+        }
         if {![dict exists $trim $group] || $error < [lindex [dict get $trim $group] 0]} {
             dict set trim $group [list $error $master]
         }

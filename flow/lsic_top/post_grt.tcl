@@ -18,7 +18,6 @@ set balanced  [dict keys $taps]
 if {![dict size $insertion]} {
     set balanced [lsearch -all -inline -not -glob $balanced slices*]
 }
-set pad_master $::env(TOP_PAD_BUFFER)
 
 proc write_groups {file title arrivals} {
     puts $file $title
@@ -40,45 +39,51 @@ write_groups $report "Before padding, global route parasitics" $arrivals
 # Tap padding
 # ===================================================================
 
-# A detour is wire delay, which is the same at both corners, while a pad
-# at the fast corner takes about half its slow delay. So no pad count
-# balances both corners: each early tap gets the count that brings its
-# group nearest the latest group at the worse of the two corners. Each
-# round routes its pads before the next measurement.
+# Each early tap gets the pads that bring its group nearest its goal,
+# as after the tree: the latest clk_core register group at the corners
+# of TOP_PAD_CORNERS, that plus TOP_SLICE_SKEW for the slices, and the
+# south band at every corner for clk_axi. A detour is wire delay, which
+# is the same at both corners, while a pad at the fast corner takes
+# about 0.53 (RVT) or 0.65 (SLVT) of its slow delay. The pads' delays
+# are measured on those placed after the tree. Each round routes its
+# pads before the next measurement.
 #
 # An incremental route that ends with overflow stops the flow. Repair
 # buffers in the spine can leave a few overflowed gcells, which are
 # left to the detailed router, so every incremental route here allows
 # congestion and the last one reports it.
-set corners {slow fast}
+set corners $::env(TOP_PAD_CORNERS)
 set target  [dict create]
-foreach corner $corners {
-    dict set target $corner [tcl::mathfunc::max {*}[lmap group $balanced {lindex [dict get $arrivals $group $corner] 0}]]
+foreach corner $::env(CORNERS) {
+    dict set target $corner [pad_target $arrivals $balanced $corner]
 }
-set pads  [dict create]
-set steps [dict create]
-foreach group $balanced {
-    dict set steps $group [dict create slow $::env(TOP_PAD_STEP) fast [expr {$::env(TOP_PAD_STEP) / 2.0}]]
+set tap_master    $::env(TOP_PAD_BUFFER)
+set slvt_master   $::env(TOP_SLVT_PAD_BUFFER)
+set defaults [dict create \
+    $tap_master    [dict create slow $::env(TOP_PAD_STEP) fast [expr {$::env(TOP_PAD_STEP) * 0.53}]] \
+    $slvt_master   [dict create slow $::env(TOP_SLVT_PAD_STEP) fast [expr {$::env(TOP_SLVT_PAD_STEP) * 0.65}]]]
+set placed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clock_pad_* [$inst getName]] && [dict exists $defaults $master]} {
+        dict lappend placed $master [$inst getName]
+    }
 }
+set steps [pad_steps $placed $defaults]
+puts "Pad delays: $steps"
 
+set pads [dict create]
 for {set round 1} {$round <= $::env(TOP_PAD_ROUNDS)} {incr round} {
     set added [dict create]
     foreach group $balanced {
-        set best_count 0
-        set best_error inf
-        for {set count 0} {$count <= 8} {incr count} {
-            set error 0.0
-            foreach corner $corners {
-                set deficit [expr {[dict get $target $corner] - [lindex [dict get $arrivals $group $corner] 0]}]
-                set error   [expr {max($error, abs($deficit - $count * [dict get $steps $group $corner]))}]
-            }
-            if {$error < $best_error} {
-                set best_error $error
-                set best_count $count
-            }
+        set deficits [dict create]
+        foreach corner [pad_scenes $group $corners] {
+            set goal [pad_goal $group $corner $arrivals [dict get $target $corner]]
+            dict set deficits $corner [expr {$goal - [lindex [dict get $arrivals $group $corner] 0]}]
         }
-        if {$best_count > 0} {
-            dict set added $group $best_count
+        set plan [dict filter [pad_plan $deficits $steps 12] value {[1-9]*}]
+        if {[dict size $plan]} {
+            dict set added $group $plan
         }
     }
     if {![dict size $added]} {
@@ -89,29 +94,17 @@ for {set round 1} {$round <= $::env(TOP_PAD_ROUNDS)} {incr round} {
     # legalizer until it has run once in this session.
     global_route -start_incremental
     detailed_placement
-    dict for {group count} $added {
-        set tap [dict get $taps $group]
-        lassign [$tap getLocation] x y
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        for {set index 0} {$index < $count} {incr index} {
-            dict incr pads $group
-            set name clock_route_pad_${group}_[dict get $pads $group]_
-            insert_buffer -buffer_cell $pad_master -load_pins [list [$tap getName]/A] \
-                -location $location -buffer_name $name -net_name $name
+    dict for {group plan} $added {
+        dict for {master count} $plan {
+            add_pads [dict get $taps $group] $master $count clock_route_pad_$group
+            dict incr pads $group $count
         }
     }
     detailed_placement
     global_route -end_incremental -allow_congestion
 
     estimate_parasitics -global_routing
-    set previous $arrivals
     set arrivals [group_arrivals $taps $insertion]
-    dict for {group count} $added {
-        foreach corner $corners {
-            set gain [expr {[lindex [dict get $arrivals $group $corner] 0] - [lindex [dict get $previous $group $corner] 0]}]
-            dict set steps $group $corner [expr {max(3.0, $gain / $count)}]
-        }
-    }
 }
 dict for {group count} $pads {
     puts [format "Clock tap %-10s padded on global route by %3d buffers" $group $count]

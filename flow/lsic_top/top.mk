@@ -94,7 +94,7 @@ $(TOP_STAMPS)/views-$(top_view_key): $(slice_view_stamp)
 	$(SLICE_VIEW_RUN) ABSTRACT_VIEW=lef  RUN_LOG_NAME_STEM=slice_lef  run
 	$(SLICE_VIEW_RUN) ABSTRACT_VIEW=slow RUN_LOG_NAME_STEM=slice_slow run
 	$(SLICE_VIEW_RUN) ABSTRACT_VIEW=fast RUN_LOG_NAME_STEM=slice_fast run
-	$(SLICE_VIEW_RUN) ABSTRACT_VIEW=typical CORNERS="slow fast typical" RUN_LOG_NAME_STEM=slice_typical run
+	$(SLICE_VIEW_RUN) ABSTRACT_VIEW=typical CORNERS=typical RUN_LOG_NAME_STEM=slice_typical run
 	touch $@
 
 # ===================================================================

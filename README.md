@@ -54,15 +54,26 @@ runs/signoff.csv.
 
 ## Open items
 
-- Slice: a new route with the fixed scan stitch, and its sign-off run.
-  The IR drop at the north macros (review finding R9): the macros draw
-  42 of the slice's 47.8 mW, and the top feeds each slice strap only
-  every 21.6 um, so the 0.5% limit needs feeds every 5.4 um over them,
-  a change of the top's grid. The ECO stage (`make slice-eco`), which
-  now routes every net again from its guides and has not yet ended once
-  (run E1). Clock slew and port skew at the chunk queue and the install
-  registers; hold buffers that drive long wires across the channels.
-- Top: global route on the finished slice's views, which did not
+- Slice: run S13 (the mended scan stitch, the tree sized for routed
+  clock wires) was still in detailed route when this was written, so the
+  slice has no new sign-off run, and S10 stays its reference. The chunk
+  queue's gated registers are clocked about 280 ps after the free ones
+  at the fast corner (-189 ps of hold at S13's global route): the tree
+  builder moves each gate over the banks, and half its tree reaches the
+  other bank channel round the banks. Gates split at the bank pairs
+  (run S14) left global route unconverged (2,420 overflows). The IR
+  drop at the north macros (review finding R9): the last VSS feed from
+  the top lies 12 to 18 um under the tag ways, and the analysis takes
+  each fakeram at its view's own 2.28 mW plus the limits' figure, so a
+  tag way counts 2.9 mW where the statement of work takes 0.6 mW. The
+  ECO stage (`make slice-eco`) now routes only the nets of changed cells
+  again; on a copy of S12 (run E2) its hold repair inserted 12 buffers
+  for 1,253 endpoints, and its incremental global route had not ended
+  after 100 minutes.
+- Top: run T9 (one register head per trunk node, slices clocked 80 ps
+  after the registers, M6 and M7 at full capacity) reached global route
+  with no overflow after 11 rounds and 2,863 hold buffers; its detailed
+  route was still running. Before T9, global route did not
   converge in T8 (2,815 overflows after 15 rounds, with 3,128 hold
   buffers from the longer slice insertion), hold repair at global
   route (`post_grt.tcl`, tried only in a scratch session), detailed
