@@ -40,6 +40,7 @@ S13     slice  detailed route  -259.7    -10,000.9    -189  0         -    98.0 
 S14     slice  global route    -         -            -     2,420     -    98.0 x 146.9      slice_s13_route.rst
 E2      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s13_route.rst
 T9      top    global route    -575.1    -5,681       -15   0         -    230.4 x 654.5     top_t9_trunk.rst
+C8      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's

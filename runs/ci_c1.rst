@@ -145,3 +145,17 @@ minutes 29 seconds. The slice's placement step took 877 s, close to C6's
    --- top-synth passed in 148 s
    --- top-early passed in 58 s
    ci: 9 passed, 0 failed
+
+Run C8 ran ``.ci/run`` on a clean clone of commit ce471de with an empty
+home folder, beside the slice's and the top's detailed routes. All nine
+steps passed in 22 minutes (slice placement 628 s, top function 394 s):
+
+.. code-block:: text
+
+   --- slice-function passed in 91 s
+   --- top-function passed in 394 s
+   --- slice-place passed in 628 s
+   --- slice-early passed in 51 s
+   --- top-synth passed in 102 s
+   --- top-early passed in 40 s
+
