@@ -9,8 +9,9 @@ set ::clock_tree_built 1
 
 # Memory clock pins, taken off in pre_cts.tcl, go to the nearest leaf
 # net of the tree that their own clock net now roots, the leaf being a
-# net that drives a register's clock pin.
-proc lsic_leaf_drivers {root_name} {
+# net that drives a clock pin of a cell whose master matches sink_pattern
+# (registers, and for the move below also clock gates).
+proc lsic_leaf_drivers {root_name {sink_pattern {^(SDF|DFF|DHL|DLL)}}} {
     set leaves {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
     while {[llength $queue] > 0} {
@@ -29,7 +30,7 @@ proc lsic_leaf_drivers {root_name} {
                         lappend queue [$out getNet]
                     }
                 }
-            } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+            } elseif {[regexp $sink_pattern $master]} {
                 set leaf 1
             }
         }
@@ -66,7 +67,12 @@ foreach entry $::lsic_macro_clock_pins {
 # The tree builder hangs a few registers on a leaf up to 94 um away, on
 # the far side of the bank row, whose clock pins then broke the slew
 # limit (183 ps, run S10). A register more than 30 um from its leaf
-# driver moves to the nearest leaf of the same tree.
+# driver moves to the nearest leaf of the same tree. So does a clock
+# gate: in run S21 the gates of chunk queue ring 0 and of head0 hung on
+# a leaf 54 um away across bank row, whose routed wire made their
+# branches 280 ps later than the free registers at the fast corner and
+# gave the slice's worst hold (-193 ps, 664 of its 825 failing
+# endpoints), where the placement estimate had read 71 ps.
 set far_limit [expr {30.0 * [$block getDbUnitsPerMicron]}]
 set roots     [list clk_core]
 foreach inst [$block getInsts] {
@@ -79,13 +85,13 @@ foreach root $roots {
     if {$root ne "clk_core"} {
         set root [$root getName]
     }
-    set leaves [lsic_leaf_drivers $root]
+    set leaves [lsic_leaf_drivers $root {^(SDF|DFF|DHL|DLL|ICG)}]
     foreach leaf $leaves {
         lassign $leaf net driver
         lassign [$driver getLocation] driver_x driver_y
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+            if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
                 continue
             }
             lassign [$inst getLocation] x y
@@ -111,7 +117,7 @@ foreach root $roots {
         }
     }
 }
-puts "Moved $moved registers to a nearer leaf of their tree"
+puts "Moved $moved registers and clock gates to a nearer leaf of their tree"
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 read_sdc $::env(BLOCK_SDC)

@@ -9,12 +9,15 @@
 # Settings
 # ===================================================================
 
-# Flow runs of the top take four threads.
-TOP_THREADS := 4
+# Flow runs of the top take four threads, detailed route eight.
+TOP_THREADS     := 4
+TOP_DRT_THREADS := 8
 
-# Detailed route passes, as the slice's (SLICE_DRT_END): the markers
-# left after them are sign-off's to count.
-TOP_DRT_END := 33
+# Detailed route passes: the markers left after them are sign-off's to
+# count. On slice S10's views (run T9, six threads) the first ten passes
+# took 158 minutes and went from 28,208 to 5,620 markers, each taking
+# under a tenth of what was left, so the route ends after ten passes.
+TOP_DRT_END := 10
 
 TOP_BUILD   := $(CURDIR)/build/lsic_top
 TOP_STAMPS  := $(TOP_BUILD)/stamps
@@ -68,7 +71,7 @@ top_floorplan_key := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(top_synth_key)
 top_place_key     := $(call content_key,$(TOP_PLACE_INPUTS),$(top_floorplan_key))
 top_cts_key       := $(call content_key,$(TOP_CTS_INPUTS),$(top_place_key))
 top_grt_key       := $(call content_key,$(TOP_GRT_INPUTS),$(top_cts_key))
-top_route_key     := $(call content_key,/dev/null,route $(TOP_DRT_END) $(top_grt_key))
+top_route_key     := $(call content_key,/dev/null,route $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_grt_key))
 top_final_key     := $(call content_key,/dev/null,final $(top_route_key))
 
 # ===================================================================
@@ -147,7 +150,7 @@ $(TOP_STAMPS)/grt-$(top_grt_key): $(TOP_STAMPS)/cts-$(top_cts_key)
 # Detailed route and fill cells
 $(TOP_STAMPS)/route-$(top_route_key): $(TOP_STAMPS)/grt-$(top_grt_key)
 	rm -f $(TOP_STAMPS)/route-*
-	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_DRT_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The slices' layout comes from the finished slice's own GDS.
