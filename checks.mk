@@ -134,7 +134,7 @@ flat_env = FLAT_LEVEL=$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
 flat_session = mkdir -p $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5); \
                $(call flat_env,$(2),$(3),$(4),$(5)) $(6) $(FLAT_STA) scripts/$(1).tcl \
                    > $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5)/$(1).log 2>&1 || status=1; \
-               grep -E "^(flat|ports|skew|PASS|FAIL) " $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5)/$(1).log \
+               grep -E "^(flat|ports|skew|bus|PASS|FAIL) " $(FLAT_BUILD)/$(2)/$(3)/$(4)/$(5)/$(1).log \
                    | tee -a $(FLAT_BUILD)/$(2)/$(1).txt || status=1
 
 # Liberty of each corner as the slice's flow reads it, fakeram views
@@ -219,6 +219,15 @@ test-flat-timing: $(FLAT_PLACED)
 	! $(call flat_env,placed,func,slow,lsic_top) FLAT_OUT=$(FLAT_BUILD)/test/tight FLAT_BUDGETS=$(FLAT_BUILD)/test/tight.sdc \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BUILD)/test/tight.log 2>&1
 	grep "^FAIL flat-timing lsic_top func slow: .*u_slice0: [0-9]* ports over budget, first cfg_enable" $(FLAT_BUILD)/test/tight.log
+
+# Worst setup slack of each spine bus in the flat top, functional mode at
+# the slow corner, for the bus plan's slack table (doc/bus_plan.rst)
+.PHONY: flat-buses
+flat-buses: $(FLAT_LIBERTY)
+	@rm -f $(FLAT_BUILD)/final/flat_buses.txt; \
+	status=0; \
+	$(call flat_session,flat_buses,final,func,slow,lsic_top); \
+	exit $$status
 
 # ===================================================================
 # Clock insertion delay and skew

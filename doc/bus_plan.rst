@@ -215,34 +215,41 @@ is a shared load, not a feedthrough.
 Slack
 =====
 
-The flat slack of each bus is filled in from the flat run with extracted
-parasitics across both levels, which has not been run yet. Until then the
-table below gives the placed figure (worst of the four rows) in the flat
-column, marked as placed.
+The flat slack of each bus comes from the flat run with extracted
+parasitics across both levels (``make flat-buses``, which runs
+``scripts/flat_buses.tcl`` in the flat timing session of the top in
+functional mode at the slow corner): the routed top of run T12 with the
+final netlist and SPEF of slice run S22 under each slice instance,
+propagated clocks. It is the worst setup slack over the four rows, with
+the row that has it. The placed figures of run C2 stand beside it.
 
-=================  ==================================
-Bus                Slack from the flat run (ps)
-=================  ==================================
-core request       +603.5 (placed, row 3)
-response credit    +603.0 (placed, row 3)
-core response      +587.5 (placed, row 3)
-request credit     +617.3 (placed, row 3)
-fill request       +277.8 (placed, row 0)
-fill grant         +542.1 (placed, row 1)
-fill response      +409.1 (placed, row 1)
-fill valid         +409.1 (placed, row 1)
-controls           +626.7 (placed, row 0)
-events             +620.1 (placed, row 0)
-core reset         +408.5 (placed)
-station to slice   +225.4 (placed, row 2)
-slice to station   +1,323.3 (placed, row 0)
-=================  ==================================
+=================  ======================  ======================
+Bus                Flat slack, T12 (ps)    Placed, C2 (ps)
+=================  ======================  ======================
+core request       +318.3 (row 3)          +603.5 (row 3)
+response credit    +304.7 (row 3)          +603.0 (row 3)
+core response      +4.4 (row 1)            +587.5 (row 3)
+request credit     +324.8 (row 1)          +617.3 (row 3)
+fill request       -20.8 (row 0)           +277.8 (row 0)
+fill grant         +180.6 (row 0)          +542.1 (row 1)
+fill response      +95.3 (row 0)           +409.1 (row 1)
+fill valid         +348.7 (row 0)          +409.1 (row 1)
+controls           +484.0 (row 0)          +626.7 (row 0)
+events             +343.7 (row 0)          +620.1 (row 0)
+core reset         +307.9                  +408.5
+station to slice   -678.6 (row 1)          +225.4 (row 2)
+slice to station   +251.5 (row 0)          +1,323.3 (row 0)
+=================  ======================  ======================
 
-Every bus meets at placement. The fill request has the least slack because
-its spine cycle also holds the arbiter's select. The station-to-slice figure
-rests on the slice's timing model of run C1, so it is an estimate until the
-flat run. Hold, the fast corner, clock trees and routed parasitics were not
-checked.
+Two buses miss in the flat run. Station to slice (-678.6 ps) is row 1's
+response data register into the same register inside slices 2 and 3,
+whose QN drives 72 fF of spine wire (the top's sign-off lists it among
+its capacitance misses); the fill request (-20.8 ps) still carries the
+arbiter's select in its spine cycle. Against the placed figures (ideal
+clocks, placement parasitics) every bus lost 60 to 583 ps on the routed
+top with propagated clocks. Hold is not in this table: the flat run's
+worst hold paths (-79.9 ps at the fast corner) lie inside the slices, in
+the chunk queue.
 
 Generation
 ==========

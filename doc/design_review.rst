@@ -93,7 +93,8 @@ The table below lists the first review's findings.
        crossed a macro. In S12 every macro has straps in line with the
        core's, and IR read 2.5 % on VDD and 7.8 % on VSS, worst at the
        translation and tag ways, which draw their current from top feeds
-       21.6 um apart; in S13 (the same grid) 2.53 % and 7.79 % (open)
+       21.6 um apart; in S13 (the same grid) 2.53 % and 7.79 %, and the
+       same in S22, whose grid check passed 7 of 7 (open)
    * - R10
      - The L2 port registers and the north stations, 600 um apart, see
        different clock arrivals, so one port budget fails.
@@ -105,8 +106,15 @@ The table below lists the first review's findings.
        at the slow corner and -6.2 and +7.7 ps at the fast one; in run
        T10 (the top on S13's views, after the tree) -7.0 to +7.9 ps and
        -7.6 to +9.2 ps; in run T11 (row-station padding, wider north
-       lanes) -12.7 to +15.2 ps and -12.1 to +13.5 ps; the top's sign-off
-       run and the skew report on final netlists are not run yet
+       lanes) -12.7 to +15.2 ps and -12.1 to +13.5 ps; in run T12, the
+       routed top with its own extraction (``make top-clock-report`` on
+       6_final.odb), the 1,903 registers within -28.0 to +25.3 ps of
+       their mean at the slow corner and -25.9 to +24.9 ps at the fast
+       one (met, with 2 to 5 ps to spare); T12's whole sign-off run,
+       clocks check: port skew of clk_core 32.1, 33.6 and 34.8 ps at SS,
+       TT and FF against 62.5 ps, pass; ``make clock-skew`` on T12's
+       sign-off netlist: port registers within 28.2 ps of their mean at
+       the slow corner against 30 ps, pass
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

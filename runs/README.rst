@@ -9,51 +9,55 @@ is the global-route overflow of a probe on the placed database. Hold and
 DRC are given once a stage has them. Area is the die. A record of each
 series is in the file named in the last column.
 
-======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
-Run     Level  Stage reached   WNS (ps)  TNS (ps)     Hold  Overflow  DRC  Die (um)          Record
-======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
-S1      slice  placement       -257.7    -627.5       -     20,425    -    94.6 x 141.8      slice_s1_adder_map.rst
-S2      slice  placement       +208.9    0            -     18,302    -    94.6 x 141.8      slice_s1_adder_map.rst
-S3      slice  placement       +205.3    0            -     17,786    -    94.6 x 141.8      slice_s3_congestion.rst
-S4      slice  global place.   -         -            -     -         -    -                 slice_s3_congestion.rst
-S5      slice  placement       +221.8    0            -     17,114    -    94.6 x 141.8      slice_s3_congestion.rst
-S6      slice  placement       +149.2    0            -     18,939    -    94.6 x 142.0      slice_s3_congestion.rst
-S7      slice  placement       +187.0    0            -     16,665    -    94.6 x 142.0      slice_s3_congestion.rst
-T1      top    legalization    -2,970    -            -     -         -    224.4 x 637.2     top_t1_placement.rst
-T6      top    placement       +235.5    0            -     462       -    223.6 x 636.7     top_t1_placement.rst
-C1      slice  placement       +124.8    0            -     0         -    98.0 x 146.9      ci_c1.rst
-C2      top    placement       +225.4    0            -     464       -    230.4 x 654.5     ci_c1.rst
-C3      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-S8      slice  global route    -         -            -132  0         -    98.0 x 146.9      slice_s8_route.rst
-C4      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-S9      slice  global route    +19.4     0            +10   27        -    98.0 x 146.9      slice_s9_clock.rst
-T7      top    global route    -148      -            -80   0         -    230.4 x 654.5     top_t7_clock_route.rst
-S10     slice  GDS             -227.3    -9,097       -142  0         4    98.0 x 146.9      slice_s10_route.rst
-C5      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-C6      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-T8      top    clock tree      -172.1    -1,574.6     +3    2,815     -    230.4 x 654.5     top_t8_route.rst
-S11     slice  global route    -         -            -     81        -    98.0 x 146.9      slice_s12_grid.rst
-S12     slice  GDS             -448.2    -28,760      -265  0         1    98.0 x 146.9      slice_s12_grid.rst
-E1      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s12_grid.rst
-C7      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-S13     slice  GDS             -281.0    -16,060      -194  0         11   98.0 x 146.9      slice_s13_route.rst
-S14     slice  global route    -         -            -     2,420     -    98.0 x 146.9      slice_s13_route.rst
-E2      slice  ECO, stopped    -         -            -     -         -    98.0 x 146.9      slice_s13_route.rst
-T9      top    global route    -575.1    -5,681       -15   0         -    230.4 x 654.5     top_t9_trunk.rst
-C8      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-S16     slice  global route    -11.8     -29.6        +10   14,533    -    98.0 x 146.9      slice_s13_route.rst
-S17     slice  macros, failed  -         -            -     -         -    98.0 x 146.9      slice_s13_route.rst
-S18     slice  place, failed   -         -            -     -         -    98.0 x 146.9      slice_s13_route.rst
-T10     top    clock tree      -140.7    -1,569.7     +7    -         -    230.4 x 654.5     top_t9_trunk.rst
-C9      both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-S19     slice  GDS             -281.0    -16,060      -197  0         11   98.0 x 146.9      slice_s19_swaps.rst
-S20     slice  global route    -570.0    -60,809      -486  1,184     -    98.0 x 146.9      slice_s19_swaps.rst
-E3      slice  ECO, stopped    +1.8      0            -124  658       328  98.0 x 146.9      slice_s19_swaps.rst
-E4      slice  ECO, failed     -67.5     -177         -194  -         -    98.0 x 146.9      slice_s19_swaps.rst
-S21     slice  GDS             -67.5     -188         -197  0         11   98.0 x 146.9      slice_s19_swaps.rst
-T11     top    global route    -181.7    -1,475.2     +2    0         -    230.4 x 654.5     top_t11_padding.rst
-C10     both   CI checks       -         -            -     -         -    -                 ci_c1.rst
-======  =====  ==============  ========  ===========  ====  ========  ===  ================  =============================
+======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
+Run     Level  Stage reached   WNS (ps)  TNS (ps)     Hold  Overflow  DRC    Die (um)          Record
+======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
+S1      slice  placement       -257.7    -627.5       -     20,425    -      94.6 x 141.8      slice_s1_adder_map.rst
+S2      slice  placement       +208.9    0            -     18,302    -      94.6 x 141.8      slice_s1_adder_map.rst
+S3      slice  placement       +205.3    0            -     17,786    -      94.6 x 141.8      slice_s3_congestion.rst
+S4      slice  global place.   -         -            -     -         -      -                 slice_s3_congestion.rst
+S5      slice  placement       +221.8    0            -     17,114    -      94.6 x 141.8      slice_s3_congestion.rst
+S6      slice  placement       +149.2    0            -     18,939    -      94.6 x 142.0      slice_s3_congestion.rst
+S7      slice  placement       +187.0    0            -     16,665    -      94.6 x 142.0      slice_s3_congestion.rst
+T1      top    legalization    -2,970    -            -     -         -      224.4 x 637.2     top_t1_placement.rst
+T6      top    placement       +235.5    0            -     462       -      223.6 x 636.7     top_t1_placement.rst
+C1      slice  placement       +124.8    0            -     0         -      98.0 x 146.9      ci_c1.rst
+C2      top    placement       +225.4    0            -     464       -      230.4 x 654.5     ci_c1.rst
+C3      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S8      slice  global route    -         -            -132  0         -      98.0 x 146.9      slice_s8_route.rst
+C4      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S9      slice  global route    +19.4     0            +10   27        -      98.0 x 146.9      slice_s9_clock.rst
+T7      top    global route    -148      -            -80   0         -      230.4 x 654.5     top_t7_clock_route.rst
+S10     slice  GDS             -227.3    -9,097       -142  0         4      98.0 x 146.9      slice_s10_route.rst
+C5      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C6      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T8      top    clock tree      -172.1    -1,574.6     +3    2,815     -      230.4 x 654.5     top_t8_route.rst
+S11     slice  global route    -         -            -     81        -      98.0 x 146.9      slice_s12_grid.rst
+S12     slice  GDS             -448.2    -28,760      -265  0         1      98.0 x 146.9      slice_s12_grid.rst
+E1      slice  ECO, stopped    -         -            -     -         -      98.0 x 146.9      slice_s12_grid.rst
+C7      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S13     slice  GDS             -281.0    -16,060      -194  0         11     98.0 x 146.9      slice_s13_route.rst
+S14     slice  global route    -         -            -     2,420     -      98.0 x 146.9      slice_s13_route.rst
+E2      slice  ECO, stopped    -         -            -     -         -      98.0 x 146.9      slice_s13_route.rst
+T9      top    global route    -575.1    -5,681       -15   0         -      230.4 x 654.5     top_t9_trunk.rst
+C8      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S16     slice  global route    -11.8     -29.6        +10   14,533    -      98.0 x 146.9      slice_s13_route.rst
+S17     slice  macros, failed  -         -            -     -         -      98.0 x 146.9      slice_s13_route.rst
+S18     slice  place, failed   -         -            -     -         -      98.0 x 146.9      slice_s13_route.rst
+T10     top    clock tree      -140.7    -1,569.7     +7    -         -      230.4 x 654.5     top_t9_trunk.rst
+C9      both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S19     slice  GDS             -281.0    -16,060      -197  0         11     98.0 x 146.9      slice_s19_swaps.rst
+S20     slice  global route    -570.0    -60,809      -486  1,184     -      98.0 x 146.9      slice_s19_swaps.rst
+E3      slice  ECO, stopped    +1.8      0            -124  658       328    98.0 x 146.9      slice_s19_swaps.rst
+E4      slice  ECO, failed     -67.5     -177         -194  -         -      98.0 x 146.9      slice_s19_swaps.rst
+S21     slice  GDS             -67.5     -188         -197  0         11     98.0 x 146.9      slice_s19_swaps.rst
+T11     top    global route    -181.7    -1,475.2     +2    0         -      230.4 x 654.5     top_t11_padding.rst
+C10     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S22     slice  GDS             -181.8    -1,861       -82   0         4      98.0 x 146.9      slice_s22_gates.rst
+E5      slice  ECO, not kept   -180.9    -4,432       -40   0         3      98.0 x 146.9      slice_s22_gates.rst
+S23     slice  GDS             -18.3     -18          -82   0         4      98.0 x 146.9      slice_s22_gates.rst
+T12     top    GDS             -485.8    -3,052       -31   0         3,222  230.4 x 654.5     top_t12_route.rst
+======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
 flow on a clean clone of commit 43bbddc, with ``FILL_BUFFERS`` = 3 and the
@@ -105,3 +109,12 @@ of their own; its figures are from the whole sign-off run (hold at TT).
 T11 is the top on the views of E4's database with padded row stations
 and wider north lanes; WNS, TNS and hold are after the tree on
 placement parasitics, overflow that of global route.
+S22 is S21's placement with the clock gates moved to near leaves after
+the tree; its figures are from the whole sign-off run (hold at FF). E5
+is the hold ECO with a new route on S22's routed database, in-session
+figures on extracted parasitics after its threshold swaps. T12 is the
+top through make on S21's views, detailed route ended after 10 passes,
+streamed with S22's slice GDS; its figures are from its whole sign-off
+run (hold at FF, DRC column: the sign-off routing markers). S23 is
+S22's route with the swaps aimed at 50 ps of margin and three delay
+cells moved to a faster flavor; figures from its whole sign-off run.

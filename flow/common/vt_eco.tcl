@@ -51,8 +51,64 @@ set_dont_touch [get_cells -filter "ref_name =~ HB*"]
 # not been started on the routed database (signal 11 in addDirtyNet).
 source $::env(ECO_LAYERS_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -skip_size_down \
+# Sign-off's extraction read the slice's reset-port paths 37 to 51 ps
+# worse than this session's (run S22: line_valid[189] -44.1 against
+# -7.3 ps, 100 of its 103 failing endpoints from rst_core_n), so the
+# swaps aim at a margin of 50 ps.
+set vt_margin 50
+repair_timing -setup -setup_margin $vt_margin -sequence vt_swap -skip_last_gasp -skip_size_down \
     -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
+
+# A delay cell that the tree stage's hold repair put on a path that now
+# fails setup takes a faster flavor of itself, where every hold path
+# through it keeps the flow's hold margin (run S22: an HB4xp67 of 415 ps
+# on the worst path into two banks' write data, which no swap above may
+# touch). Each trial is undone when hold would break.
+proc lsic_hold_through {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        foreach path_end [find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+    }
+    return $worst
+}
+unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
+
+# The delay cells are listed first: a path found before a swap must not
+# be read after it.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $vt_margin] {
+    foreach point [get_property $path_end points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst ne "" && [string match HB* [get_property $inst ref_name]]} {
+            lappend candidates [get_full_name $inst]
+        }
+    }
+}
+set delay_swaps 0
+foreach name [lsort -unique $candidates] {
+    set inst   [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> current]} {
+        continue
+    }
+    # Fastest first: SLVT, then LVT, each only if faster than now.
+    foreach flavor [dict get {R {SL L} L {SL} SL {}} $current] {
+        set faster [regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavor"]
+        if {[get_lib_cells -quiet $faster] eq ""} {
+            continue
+        }
+        replace_cell $inst $faster
+        if {[lsic_hold_through $inst] >= $::env(HOLD_SLACK_MARGIN)} {
+            incr delay_swaps
+            break
+        }
+        replace_cell $inst $master
+    }
+}
+puts "ECO: $delay_swaps delay cells on failing setup paths took a faster flavor"
 
 # Every change must be the same cell in another flavor.
 set swapped 0

@@ -17,9 +17,22 @@ if {![file exists $::env(TOP_CLOCK_DB)]} {
 read_db $::env(TOP_CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# The finished top's own extraction (6_final.spef beside 6_final.odb)
+# where it exists, placement parasitics before.
+set spef [file rootname $::env(TOP_CLOCK_DB)].spef
+if {[file tail $::env(TOP_CLOCK_DB)] eq "6_final.odb"} {
+    if {![file exists $spef]} {
+        utl::error FLW 7332 "clock report: no parasitics $spef beside the finished top"
+    }
+    read_spef $spef
+    set parasitics "extracted parasitics"
+} else {
+    source $::env(LAYER_PARASITICS_FILE)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 
 set arrivals [group_arrivals [clock_taps] [slice_insertion]]
 
@@ -28,7 +41,7 @@ set arrivals [group_arrivals [clock_taps] [slice_insertion]]
 # ===================================================================
 
 set out [open $::env(REPORTS_DIR)/clock_groups_$corner.txt w]
-puts $out "Clock arrival at the $corner corner, [file tail $::env(TOP_CLOCK_DB)], placement parasitics"
+puts $out "Clock arrival at the $corner corner, [file tail $::env(TOP_CLOCK_DB)], $parasitics"
 puts $out [format "  %-10s %6s %9s %9s %9s" group sinks "mean ps" "min ps" "max ps"]
 dict for {group scenes} $arrivals {
     lassign [dict get $scenes $corner] mean least greatest count

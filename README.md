@@ -9,72 +9,85 @@ port, the AXI4-Lite registers and the event counters. Each slice is a
 hardened block with 11 SRAM macros, and the top places it eight times in
 four mirrored rows on a vertical spine.
 
-![Routed slice, run S13 (S21 differs only in cell flavors)](runs/lsic_slice_s13_routed.png)
+![Routed slice, run S22](runs/lsic_slice_s22_routed.png)
 
-**The design is not signed off.** The slice is routed and has a GDS
-(run S21: the flow rebuilt from an empty build folder, then 251
-threshold swaps for setup on the routed database), and its whole
-`signoff` run gives SIGNOFF OPEN: 21 checks pass, and rtl, routing, ir,
-lvs, slack, clocks and electrical are open, each failing item listed in
-signoff/pending with its figure and cause. The rtl failure stands as a
-`tool:` row: the check passes on the placed database of the same
-synthesis and fails once the tree stage's repair has restructured the
-logic, while the same run's equiv proves the final netlist equal to the
-synthesized one and gatesim passes on it (records
-runs/slice_s13_route.rst and runs/slice_s19_swaps.rst). The top has its
-clock trunk and scan chains, rebuilt through global route with padded
-row stations on the slice's views (run T11); on an earlier slice's
-views (run T9) its detailed route did not converge, so the top has no
-GDS or whole sign-off run. The RTL is frozen at commit 9506f99.
+**The design is not signed off.** Both levels are routed and have a GDS,
+and each has had a whole `signoff` run; every failing item is listed in
+signoff/pending with its figure and cause.
+
+- Slice (run S23: clock gates moved to a near tree leaf after the tree
+  (S22), then 553 threshold swaps aimed at 50 ps of margin and three
+  delay cells moved to a faster flavor on the routed database): SIGNOFF
+  OPEN with rtl, routing, drc, ir, slack, clocks and electrical open.
+  Setup is -18.3 ps at SS on one endpoint (S21: -67.5 ps), hold -82.3 ps
+  at FF (S21: -193.3 ps), 4 routing markers and no short. The rtl failure stands as a `tool:` row:
+  the check passes on the placed database of the same synthesis and
+  fails once the tree stage's repair has restructured the logic, while
+  the same run's equiv proves the final netlist equal to the synthesized
+  one and gatesim passes on it (records runs/slice_s13_route.rst and
+  runs/slice_s19_swaps.rst).
+- Top (run T12, on the views of the earlier slice run S21 and streamed
+  with S22's slice GDS): SIGNOFF FAIL, 19 checks passed. Its detailed
+  route ends after ten passes with 3,222 markers, most at the spine's
+  north end, and its setup misses by 485.8 ps at SS; equiv and rtl fail
+  only on the eight slice scan inputs that the top's scan stitching
+  rewires, which the command cannot take as inserted (`tool:` rows).
+
+The RTL is frozen at commit 9506f99.
 
 ## Targets and results
 
 The table gives each target of the statement of work against the latest
 measured figure and the run that gave it. The runs are recorded in
-runs/README.rst. Slice figures marked S21 come from the whole sign-off run
-of the slice with the threshold swaps (`signoff run signoff/lsic_slice.toml
--j 8 --record`), recorded in runs/signoff.csv; S13 is the earlier one of
-commit deb9675 and S10 that of commit 11ecb1a.
+runs/README.rst. Slice figures marked S23 (and S22) come from the whole sign-off runs
+of the slice (`signoff run signoff/lsic_slice.toml -j 8 --record`) and top
+figures marked T12 from the top's (`signoff run signoff/lsic_top.toml -j 8
+--record`), both recorded in runs/signoff.csv; S21 and S13 are earlier
+slice runs (commits f1e67eb and deb9675).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, routed | WNS at least 0 | -67.5 ps, 6 endpoints (open); S13 -281.0 ps, 205 endpoints | S21 |
-| Slice hold at SS, TT and FF, routed | WNS at least 0 | -193.5 ps at SS, -196.5 ps at TT, -193.3 ps at FF (open), as S13 | S21 |
-| Top setup at SS, global route | WNS at least 0 | -575.1 ps, most on half-cycle shift paths timed at the flow's 1.25 ns (T9); -140.7 ps after the tree on S13's views (T10) | T9, T10 |
-| Top hold, global route | WNS at least 0 | -14.7 ps on shift inputs after repair, 2,863 hold buffers | T9 |
-| North-station and L2-port clock arrival | within 30 ps of their mean | -12.7 to +15.2 ps (slow), -12.1 to +13.5 ps (fast), after the tree, placement parasitics | T11 |
+| Slice setup at SS, routed | WNS at least 0 | -18.3 ps, 1 endpoint (open); S22 -181.8 ps on 103, S21 -67.5 ps on 6 | S23 |
+| Slice hold at SS, TT and FF, routed | WNS at least 0 | -44.7 ps at SS, -68.8 ps at TT, -82.3 ps at FF on 304 endpoints (open), as S22; S21 -193.5, -196.5 and -193.3 ps | S23 |
+| Top setup at SS, routed | WNS at least 0 | -485.8 ps, 103 endpoints, 3.052 ns in all (open): row 1's response registers into slices 2 and 3, and the L2 port's inputs | T12 |
+| Top hold at SS, TT and FF, routed | WNS at least 0 | -7.5 ps at SS, -18.5 ps at TT, -31.3 ps at FF on 238 endpoints (open) | T12 |
+| North-station and L2-port clock arrival | within 30 ps of their mean | -28.0 to +25.3 ps (slow), -25.9 to +24.9 ps (fast), routed top with its own extraction (`make top-clock-report`) | T12 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
-| Die, channels between rows | at most 10 um | 230.36 x 654.48 um, 2.70 um channels | C2 |
-| Slice routing | no marker | 11 markers on M4 at the pin edges of banks 1 and 2 after 33 detailed route passes, 2 of them shorts that lvs finds too (open) | S21 |
-| Slice static IR drop | 0.5% | VDD 2.53%, VSS 7.79% with straps over every macro, worst at the north macros (open; the limit's macro power misstates the requirements) | S21 |
-| Slice DRC and LVS | as the limits say | DRC pass (on the windows that the command samples); LVS 2 shorts (open) | S21 |
+| Die, channels between rows | at most 10 um | 230.36 x 654.48 um (150,769 um2), 2.70 um channels | C2, T12 |
+| Slice routing | no marker | 4 markers after 33 detailed route passes, none a short (open); S21 11 with 2 shorts | S22, S23 |
+| Slice static IR drop | 0.5% | VDD 2.53%, VSS 7.79% with straps over every macro, worst at the north macros (open; the limit's macro power misstates the requirements) | S23 |
+| Slice DRC and LVS | as the limits say | DRC 2 markers of M4 spacing at one place (open), on the 36 of 150 windows that the command samples; LVS clean | S22, S23 |
+| Top routing | no marker | 3,222 markers after 10 detailed route passes, 2,673 at the spine's north end (open) | T12 |
+| Top DRC and LVS | as the limits say | DRC 50,543 markers in 19 rules in the spine (open); LVS 109 shorts (open) | T12 |
+| Top static IR drop | 2% | VDD 6.76%, VSS 2.80%, worst at slice 3 (open) | T12 |
+| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -678.6 ps at SS, hold -79.9 ps at FF; shift: setup +1,192.3 ps, hold -79.9 ps; budgets exceeded in all eight contexts (open) | `make flat-timing` on T12 with S22 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
-| SLVT share | at most 35% of cells | slice 8.7% (2,413 of 27,768 final cells), top 11.9% | S21, C2 |
+| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.3% (3,419 of 33,073 logic cells in its final netlist); with eight S23 slices 9.9% | S23, T12 |
 | Slice size | about 24,000 cells | 25,427 cells after synthesis | S10, S13 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
 | Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass; top: not run on a final netlist | `make scan-check-slice-final` on S21 |
-| Slice clock insertion delay and skew | report | registers 370.8 to 709.2 ps at SS (mean 439.1, spread 338.4 ps), 199.0 to 485.0 ps at FF (spread 286.1 ps); memories within 42.8 ps | `make clock-skew` on S13's sign-off netlist |
+| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps), memories within 47.1 ps; top: port registers (1,879) within 28.2 ps of their mean at SS (limit 30), clk_core registers spread 121.9 ps, slices' registers 949.8 to 1,171.7 ps | `make clock-skew` on S22's and T12's sign-off netlists |
 
 ## Open items
 
-- Slice hold, setup, port skew and clock slew (runs S13 and S21): the
-  chunk queue's gated registers are clocked about 280 ps after the free
-  ones. Threshold swaps on the routed slice took setup from -281.0 to
-  -67.5 ps (run S21); hold is unchanged.
-  The tree builder moves each ring gate to the centre of its registers'
-  box, over the banks, because the registers sit in the south band
-  (785 cells), channel A (144) and the north band (168). Held in the
-  south band (run S16), the gates stayed there, but global route did not
-  converge (14,533 congested gcells at round 15, S13: 4): the band needs
-  more room, for instance the banks moved north, before the chunk queue
-  fits in it. A gate split at the bank pairs (run S14) failed global
-  route too, and so did it again on the rebuilt slice (run S20).
-- Slice routing and lvs: 11 markers at the banks' pin edges after the
-  33 detailed route passes that the flow allows, 2 of them shorts.
+- Slice hold (runs S22, S23): -82.3 ps at FF on 304 endpoints, the chunk
+  queue's gated ring and head registers. With every clock gate on a tree
+  leaf within 30 um (S22; in S21 the gates of ring 0 and head0 hung on a
+  leaf 54 um away, and hold read -193.3 ps), their registers are still
+  clocked about 80 ps later than the tree stage's placement estimate,
+  which its hold repair trusts. The hold ECO with a new route of the
+  whole slice (`make slice-eco`, run E5) now converges on S22 (3 markers)
+  and halves hold, but its new wiring undoes its setup repair (-180.9 ps,
+  TNS -4.4 ns after swaps), so it stays outside the chain to GDS.
+- Slice setup -18.3 ps on one endpoint, port skew 66.1 ps at SS against
+  62.5 ps, clock slew 122.3 ps at TT, electrical slew on 446 pins and
+  capacitance on 3 (run S23).
+- Slice routing: 4 markers and drc 2 markers at one place after the 33
+  detailed route passes that the flow allows; lvs is clean (S22, S23).
 - Slice rtl (`tool:` row): the check loses its register partners once
   the tree stage's repair has restructured the logic; equiv and gatesim
   pass on the same netlist, and rtl passes on the placed database.
@@ -83,30 +96,34 @@ commit deb9675 and S10 that of commit 11ecb1a.
   analysis takes each fakeram at its view's own 2.28 mW plus the limits'
   figure, so a tag way counts 2.9 mW where the statement of work takes
   0.6 mW.
-- The hold ECO stage (`make slice-eco`) repairs on extracted parasitics
-  and routes the whole slice again. On S19 (run E3) it reached +1.8 ps
-  of setup and -124.1 ps of hold with 1,798 new cells, mostly in the
-  south band; its global route kept 658 overflows and its detailed route
-  still had 328 markers after 19 passes, so it is outside the chain to
-  GDS. The chain takes only the threshold swaps (`make slice-vt`).
-- Top: run T9 (one register head per trunk node, slices clocked 80 ps
-  after the registers, on the views of slice S10) reached global route
-  with no overflow, but its detailed route did not converge: 5,620
-  violations after 10 passes in 3 hours, most of them where the north
-  station's 900 flip-flops, 341 delay cells and the tree's large buffers
-  fill the spine's north end (x 95 to 130 um, y 615 to 645 um). The north
-  station needs spreading before the next detailed route. Run T11
-  pads the row stations' cells and widens the north lanes, which took
-  the densest 10 um bin of the spine from 92 to 77.5 %; it reached global
-  route with no overflow, and port registers within -12.7 to +15.2 ps of
-  their mean after the tree. The top has no detailed route, GDS, whole
-  sign-off run or scan check on a final netlist yet.
-- Flat timing (`make flat-timing`), the port budgets in the eight
-  contexts and the top half of the skew report read the top's sign-off
-  run, which does not exist yet. The slice half of flat timing ran on
-  S21's sign-off netlist and parasitics and reads -67.5 ps of setup at
-  SS and -193.5 / -193.3 ps of hold at SS / FF in both modes, the
-  sign-off run's figures (S13: -281.0 ps of setup).
+- Top (run T12): built on the views of slice S21 and streamed with S22's
+  GDS, so it must be built again on S23's views (`make top-final`). Its
+  detailed route ends after ten passes with 3,222 markers, 2,673 of them
+  in one 20 um box at the spine's north end, where the north station's
+  registers, delay cells and tree buffers crowd the spine (as in T9;
+  T11's padding of the row stations did not clear it), and 410 at the
+  row 1/2 boundary; lvs finds 109 shorts and drc 50,543 markers there.
+  The north station needs room beyond the spine's 30 um before the top
+  can route clean.
+- Top timing (T12 sign-off): setup -485.8 ps at SS, worst from row 1's
+  response data registers, whose QN drives 72 fF into two slices, and at
+  the L2 port's inputs; hold -31.3 ps at FF on 238 endpoints, the AXI
+  registers into the event counters and the core ports into the north
+  stations. Nothing repairs after the top's detailed route. clk_axi
+  reaches its registers 34 to 37 ps before the south band's clk_core
+  registers (routed, own extraction).
+- Top IR drop VDD 6.76 %, VSS 2.80 % against 2 %, worst at slice 3, not
+  analysed yet.
+- Top equiv and rtl (`tool:` rows): the top's scan stitching rewires the
+  eight slices' scan_in[0], and `[[inserted]]` takes only ports; `make
+  scan-check-top-final` shifts through those pins instead.
+- Flat timing (`make flat-timing`, T12 with S22 slices): func setup
+  -678.6 ps at the slow corner, hold -79.9 ps at the fast one; the slice
+  port budgets are exceeded in all eight contexts (10 to 144 ports a
+  slice at the slow corner).
+- `make signoff` has not been run whole: the slice to GDS, the top to
+  GDS, both sign-off runs and the own checks take about five hours on
+  this machine, and their steps were run one by one (runs S22, S23, T12).
 - The top's own logic synthesizes to 20,848 cells against the planned
   16,000, most of it the 32 event counters.
 - Mutant survivors (slice 17, 26 and 94, top 30 and 101) have no effect at
@@ -133,18 +150,19 @@ netlist, whose slice views then come from the placed slice
 | Target | Does |
 |---|---|
 | `make slice-place`, `make slice-report`, `make slice-image` | slice synthesis, floorplan and placement; figures; picture |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-vt`, `slice-final` | slice clock tree, global route, detailed route (33 passes at most), threshold swaps for setup on extracted parasitics, finish and GDS |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-vt`, `slice-final` | slice clock tree, global route, detailed route (33 passes at most), threshold swaps for setup on extracted parasitics (50 ps of margin, delay cells on failing paths to a faster flavor where hold allows), finish and GDS |
 | `make slice-routed-image` | picture of the finished slice, and its 64-colour copy |
 | `make slice-eco` | slew, setup and hold repair on the routed slice and a new global and detailed route of the whole slice, into 5_4_hold_eco.odb, outside the chain to GDS |
 | `make slice-ir-sources` | writes signoff/lsic_slice.power.toml, the slice's feed points at the top's via stacks |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | slice views, top synthesis to GDS (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
-| `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | slice views, top synthesis to GDS, detailed route ten passes at eight threads (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
+| `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session, on the finished top's own extraction once it exists |
 | `make reset-x-check` | four-state reset simulation of both levels |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
 | `make scan-check-top-final`, `make test-scan-check-top-final` | scan shift through the eight chains of the finished top, and its broken-chain test; not yet run (no finished top) |
 | `make top-image` | picture of the finished top |
 | `make flat-timing`, `make clock-skew` | flat timing with the slice port budgets in all eight contexts, and the skew report, on the sign-off runs' netlists and parasitics (`-placed` variants on placed databases) |
-| `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks; it has not been run whole |
+| `make flat-buses` | worst flat setup slack of each spine bus, for the bus plan's slack table |
+| `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks; it has not been run whole (its steps were run one by one) |
 | `make test-reset-x-check`, `test-scan-check-slice`, `test-floorplan-check`, `test-flat-timing`, `test-clock-skew` | each own check on its bad input, which must fail |
 
 Stages are redone only when the content of their inputs changes. The
