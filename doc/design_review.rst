@@ -114,7 +114,7 @@ The table below lists the first review's findings.
        clocks check: port skew of clk_core 32.1, 33.6 and 34.8 ps at SS,
        TT and FF against 62.5 ps, pass; ``make clock-skew`` on T12's
        sign-off netlist: port registers within 28.2 ps of their mean at
-       the slow corner against 30 ps, pass
+       the slow corner and 26.1 ps at the fast one against 30 ps, pass
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

@@ -11,6 +11,10 @@ GDS that stood in the slice's build folder when it was streamed (S22).
 The slice's outline, pins and supply pins are the same in S21, S22 and
 E5 (same floorplan and grid); what differs is inside the slice.
 
+The routed top (``make top-image``, 64-colour copy):
+runs/lsic_top_t12_routed.png. The spine's wires run over the slices'
+spine sides on M7, as the bus plan asks.
+
 Views to global route
 ---------------------
 
@@ -151,3 +155,21 @@ hold margins at the ports are positive (10 to 154 ps). Rows 0 and 1
 (slices 0 to 3) carry the crowded spine of the north end and the row
 1/2 boundary. The slice alone reads S22's sign-off figures; S23, whose
 swaps came after, reads -18.3 ps of setup in its own sign-off run.
+
+Clock skew report
+-----------------
+
+``make clock-skew`` on the sign-off netlists of T12 and S23 (extracted
+parasitics, one corner a session), all four sessions pass:
+
+==========================================  ===============  ===============
+Figure                                      slow             fast
+==========================================  ===============  ===============
+slice registers (4,936), min to max         333.1 to 517.9   186.9 to 336.8
+slice memories (11), spread                 47.1 ps          36.2 ps
+top port registers (1,879), from mean       28.2 ps          26.1 ps
+top clk_core registers (5,957), spread      121.9 ps         111.2 ps
+top clk_axi registers (113), spread         3.4 ps           3.2 ps
+slices' registers in the top                949.8 to         567.2 to
+                                            1,171.7 ps       737.8 ps
+==========================================  ===============  ===============

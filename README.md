@@ -9,7 +9,9 @@ port, the AXI4-Lite registers and the event counters. Each slice is a
 hardened block with 11 SRAM macros, and the top places it eight times in
 four mirrored rows on a vertical spine.
 
-![Routed slice, run S22](runs/lsic_slice_s22_routed.png)
+![Routed slice, run S22 (S23 differs only in cell flavors)](runs/lsic_slice_s22_routed.png)
+
+![Routed top, run T12](runs/lsic_top_t12_routed.png)
 
 **The design is not signed off.** Both levels are routed and have a GDS,
 and each has had a whole `signoff` run; every failing item is listed in
@@ -70,7 +72,7 @@ slice runs (commits f1e67eb and deb9675).
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
 | Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass; top: not run on a final netlist | `make scan-check-slice-final` on S21 |
-| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps), memories within 47.1 ps; top: port registers (1,879) within 28.2 ps of their mean at SS (limit 30), clk_core registers spread 121.9 ps, slices' registers 949.8 to 1,171.7 ps | `make clock-skew` on S22's and T12's sign-off netlists |
+| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 28.2 ps (SS) and 26.1 ps (FF) of their mean against 30, clk_core registers spread 121.9 ps (SS), clk_axi 3.4 ps | `make clock-skew` on S23's and T12's sign-off netlists |
 
 ## Open items
 
