@@ -57,6 +57,7 @@ S22     slice  GDS             -181.8    -1,861       -82   0         4      98.
 E5      slice  ECO, not kept   -180.9    -4,432       -40   0         3      98.0 x 146.9      slice_s22_gates.rst
 S23     slice  GDS             -18.3     -18          -82   0         4      98.0 x 146.9      slice_s22_gates.rst
 T12     top    GDS             -485.8    -3,052       -31   0         3,222  230.4 x 654.5     top_t12_route.rst
+C11     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -118,3 +119,5 @@ streamed with S22's slice GDS; its figures are from its whole sign-off
 run (hold at FF, DRC column: the sign-off routing markers). S23 is
 S22's route with the swaps aimed at 50 ps of margin and three delay
 cells moved to a faster flavor; figures from its whole sign-off run.
+C11 is CI on a clean clone of commit 3ae2412: nine of nine steps
+passed.

@@ -195,3 +195,20 @@ nine steps passed in 14.8 minutes on this machine (slice placement
    --- top-synth passed in 70 s
    --- top-early passed in 28 s
    ci: 9 passed, 0 failed
+
+Run C11 ran ``.ci/run`` on a clean clone of commit 3ae2412 with an empty
+home folder, beside the top's two scan simulations (Icarus, one core
+each). All nine steps passed in 15.4 minutes on this machine:
+
+.. code-block:: text
+
+   --- cases-current passed in 2 s
+   --- slice-function passed in 70 s
+   --- top-function passed in 318 s
+   --- slice-place passed in 381 s
+   --- floorplan-check passed in 2 s
+   --- floorplan-bad passed in 2 s
+   --- slice-early passed in 36 s
+   --- top-synth passed in 80 s
+   --- top-early passed in 36 s
+   ci: 9 passed, 0 failed

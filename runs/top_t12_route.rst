@@ -173,3 +173,13 @@ top clk_axi registers (113), spread         3.4 ps           3.2 ps
 slices' registers in the top                949.8 to         567.2 to
                                             1,171.7 ps       737.8 ps
 ==========================================  ===============  ===============
+
+Scan shift on the final netlists
+--------------------------------
+
+``make scan-check-top-final`` (run through ``make -o top-final``, since
+the top's stage keys had moved on with the slice) wrote T12's and S22's
+final netlists from their databases and shifted every chain in Icarus
+with both clocks: PASS, the 8 chains of 5,675 to 5,679 flip-flops and 7
+lockup latches each (45,414 scan flip-flops, all on a chain) shift
+exactly their length. The simulation took about 100 minutes.

@@ -71,7 +71,7 @@ slice runs (commits f1e67eb and deb9675).
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
-| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass; top: not run on a final netlist | `make scan-check-slice-final` on S21 |
+| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,679 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T12 with S22) | `make scan-check-slice-final`, `make scan-check-top-final` |
 | Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 28.2 ps (SS) and 26.1 ps (FF) of their mean against 30, clk_core registers spread 121.9 ps (SS), clk_axi 3.4 ps | `make clock-skew` on S23's and T12's sign-off netlists |
 
 ## Open items
@@ -160,7 +160,7 @@ netlist, whose slice views then come from the placed slice
 | `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session, on the finished top's own extraction once it exists |
 | `make reset-x-check` | four-state reset simulation of both levels |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
-| `make scan-check-top-final`, `make test-scan-check-top-final` | scan shift through the eight chains of the finished top, and its broken-chain test; not yet run (no finished top) |
+| `make scan-check-top-final`, `make test-scan-check-top-final` | scan shift through the eight chains of the finished top, and its broken-chain test (about 100 minutes each in Icarus) |
 | `make top-image` | picture of the finished top |
 | `make flat-timing`, `make clock-skew` | flat timing with the slice port budgets in all eight contexts, and the skew report, on the sign-off runs' netlists and parasitics (`-placed` variants on placed databases) |
 | `make flat-buses` | worst flat setup slack of each spine bus, for the bus plan's slack table |
