@@ -183,3 +183,9 @@ final netlists from their databases and shifted every chain in Icarus
 with both clocks: PASS, the 8 chains of 5,675 to 5,679 flip-flops and 7
 lockup latches each (45,414 scan flip-flops, all on a chain) shift
 exactly their length. The simulation took about 100 minutes.
+
+``make test-scan-check-top-final`` tied low the scan input of the
+flip-flop 300 places before slice 5's scan_in[0] in a copy of T12's
+netlist: the check failed as it must, on chain 5 alone ("shift chain 5:
+2621 of 5241 bits wrong, first at bit 3"; the other seven chains
+shifted their length), and the target passed.
