@@ -218,38 +218,40 @@ Slack
 The flat slack of each bus comes from the flat run with extracted
 parasitics across both levels (``make flat-buses``, which runs
 ``scripts/flat_buses.tcl`` in the flat timing session of the top in
-functional mode at the slow corner): the routed top of run T12 with the
-final netlist and SPEF of slice run S22 under each slice instance,
+functional mode at the slow corner): the routed top of run T13 with the
+final netlist and SPEF of slice run S23 under each slice instance,
 propagated clocks. It is the worst setup slack over the four rows, with
-the row that has it. The placed figures of run C2 stand beside it.
+the row that has it. The figures of run T12 (with slice S22) and the
+placed figures of run C2 stand beside it.
 
-=================  ======================  ======================
-Bus                Flat slack, T12 (ps)    Placed, C2 (ps)
-=================  ======================  ======================
-core request       +318.3 (row 3)          +603.5 (row 3)
-response credit    +304.7 (row 3)          +603.0 (row 3)
-core response      +4.4 (row 1)            +587.5 (row 3)
-request credit     +324.8 (row 1)          +617.3 (row 3)
-fill request       -20.8 (row 0)           +277.8 (row 0)
-fill grant         +180.6 (row 0)          +542.1 (row 1)
-fill response      +95.3 (row 0)           +409.1 (row 1)
-fill valid         +348.7 (row 0)          +409.1 (row 1)
-controls           +484.0 (row 0)          +626.7 (row 0)
-events             +343.7 (row 0)          +620.1 (row 0)
-core reset         +307.9                  +408.5
-station to slice   -678.6 (row 1)          +225.4 (row 2)
-slice to station   +251.5 (row 0)          +1,323.3 (row 0)
-=================  ======================  ======================
+=================  ==================  ==================  ==================
+Bus                Flat, T13 (ps)      Flat, T12 (ps)      Placed, C2 (ps)
+=================  ==================  ==================  ==================
+core request       +254.6 (row 3)      +318.3 (row 3)      +603.5 (row 3)
+response credit    +508.2 (row 3)      +304.7 (row 3)      +603.0 (row 3)
+core response      +94.8 (row 1)       +4.4 (row 1)        +587.5 (row 3)
+request credit     +324.6 (row 3)      +324.8 (row 1)      +617.3 (row 3)
+fill request       +75.6 (row 0)       -20.8 (row 0)       +277.8 (row 0)
+fill grant         +232.3 (row 0)      +180.6 (row 0)      +542.1 (row 1)
+fill response      +64.7 (row 0)       +95.3 (row 0)       +409.1 (row 1)
+fill valid         +254.6 (row 0)      +348.7 (row 0)      +409.1 (row 1)
+controls           +268.4 (row 0)      +484.0 (row 0)      +626.7 (row 0)
+events             +458.6 (row 0)      +343.7 (row 0)      +620.1 (row 0)
+core reset         +194.8              +307.9              +408.5
+station to slice   -542.2 (row 1)      -678.6 (row 1)      +225.4 (row 2)
+slice to station   +65.8 (row 1)       +251.5 (row 0)      +1,323.3 (row 0)
+=================  ==================  ==================  ==================
 
-Two buses miss in the flat run. Station to slice (-678.6 ps) is row 1's
-response data register into the same register inside slices 2 and 3,
-whose QN drives 72 fF of spine wire (the top's sign-off lists it among
-its capacitance misses); the fill request (-20.8 ps) still carries the
-arbiter's select in its spine cycle. Against the placed figures (ideal
-clocks, placement parasitics) every bus lost 60 to 583 ps on the routed
-top with propagated clocks. Hold is not in this table: the flat run's
-worst hold paths (-79.9 ps at the fast corner) lie inside the slices, in
-the chunk queue.
+One bus misses in T13's flat run: station to slice (-542.2 ps), row 1's
+req_valid[1] register into slice 3's request_valid, through a hold
+delay cell that drives 59 fF of spine wire and an INVx1 (the top's
+worst sign-off setup path; T12's miss on this bus was row 1's response
+data register, whose QN drove 72 fF). The fill request now meets
+(+75.6 ps). Against the placed figures (ideal clocks, placement
+parasitics) every bus lost time on the routed top with propagated
+clocks. Hold is not in this table: the flat run's worst hold is -79.6
+ps at the fast corner (T12: -79.9 ps), about the slices' own worst
+(-82.3 ps, in the chunk queue).
 
 Generation
 ==========

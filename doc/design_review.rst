@@ -114,7 +114,14 @@ The table below lists the first review's findings.
        clocks check: port skew of clk_core 32.1, 33.6 and 34.8 ps at SS,
        TT and FF against 62.5 ps, pass; ``make clock-skew`` on T12's
        sign-off netlist: port registers within 28.2 ps of their mean at
-       the slow corner and 26.1 ps at the fast one against 30 ps, pass
+       the slow corner and 26.1 ps at the fast one against 30 ps, pass;
+       in run T13 (the top rebuilt on S23's views), the routed top's own
+       report -30.5 to +37.2 ps at the slow corner (missed by 7.2 ps)
+       and -22.2 to +21.7 ps at the fast one; T13's whole sign-off run,
+       clocks check: port skew of clk_core 45.8, 24.8 and 28.6 ps at SS,
+       TT and FF against 62.5 ps, pass; ``make clock-skew`` on T13's
+       sign-off netlist: 37.4 ps at the slow corner (fails against 30)
+       and 22.2 ps at the fast one (open)
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

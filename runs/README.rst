@@ -58,6 +58,7 @@ E5      slice  ECO, not kept   -180.9    -4,432       -40   0         3      98.
 S23     slice  GDS             -18.3     -18          -82   0         4      98.0 x 146.9      slice_s22_gates.rst
 T12     top    GDS             -485.8    -3,052       -31   0         3,222  230.4 x 654.5     top_t12_route.rst
 C11     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T13     top    GDS             -351.9    -1,453       -12   0         245    230.4 x 654.5     top_t13_spread.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's

@@ -237,10 +237,12 @@ proc pad_scenes {group scenes} {
     return [expr {$group eq "axi" ? $::env(CORNERS) : $scenes}]
 }
 
-# Arrival that a group is padded to
+# Arrival that a group is padded to. clk_axi's goal lies ::axi_bias ps
+# after the south band's (zero unless a stage sets it).
+set ::axi_bias 0.0
 proc pad_goal {group scene arrivals target} {
     if {$group eq "axi"} {
-        return [lindex [dict get $arrivals south $scene] 0]
+        return [expr {[lindex [dict get $arrivals south $scene] 0] + $::axi_bias}]
     }
     if {[string match slices* $group]} {
         return [expr {$target + [slice_skew $scene]}]

@@ -63,4 +63,7 @@ export TOP_TAP_TRIM_BUFFERS = BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_7
 # is repaired only once the SDC has been read again on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Hold repaired at global route to 10 ps read -31.3 ps at sign-off's
+# fast corner after detailed route (run T12, 238 endpoints), and the
+# top has no repair after detailed route: the margin is 20 ps.
+export HOLD_SLACK_MARGIN      = 20

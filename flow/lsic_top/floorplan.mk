@@ -43,6 +43,13 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slices.tcl
 # overflowed (run T11), so the stations take 200 um at some 30 %.
 export TOP_PORT_STRIP       = 4.32
 export TOP_NORTH_SPAN       = 200.0
+
+# Row 0's station took the spine's northmost 20 um, where all the
+# spine's wires turn down from the north band: its cells filled 226 um2
+# of the 400 um2 in x 100 to 120, y 620 to 640 um, and the detailed
+# route left 2,673 of its 3,222 markers there (run T12). Row 0's region
+# now ends this far below the slices' north edge.
+export TOP_NORTH_FUNNEL     = 21.6
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 
 # ===================================================================

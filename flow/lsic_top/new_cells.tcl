@@ -32,6 +32,58 @@ proc distance {x y x0 y0 x1 y1} {
     return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
 }
 
+# ===================================================================
+# Stagger of spine repeaters
+# ===================================================================
+
+# The resizer spaces the repeaters of a long net at fixed distances from
+# its driver, and the spine's nets start together at the stations, so
+# their repeaters line up across the spine: after the placement stage
+# of run T13, 897 wire repeaters (BUFx16f) stood in the spine between
+# y 330 and 360 um, and such bands filled the spine's 20 um bins to 55
+# to 65 % where run T12's detailed route failed. Each new repeater in
+# the spine moves once along it, by the next of eleven steps from -25
+# to +25 um, so that a band spreads over 50 um. Its net runs straight
+# along the spine, so its two wires change by the same length.
+set spine {}
+foreach box $boxes {
+    if {[string match row* [[[lindex $box 0] getRegion] getName]]} {
+        if {![llength $spine]} {
+            set spine [lrange $box 1 end]
+        }
+        lassign $spine x0 y0 x1 y1
+        set spine [list [expr {min($x0, [lindex $box 1])}] [expr {min($y0, [lindex $box 2])}] \
+                        [expr {max($x1, [lindex $box 3])}] [expr {max($y1, [lindex $box 4])}]]
+    }
+}
+set dbu     [$block getDbUnitsPerMicron]
+set step    [expr {round(5.0 * $dbu)}]
+set turn    0
+set moved   0
+if {[llength $spine]} {
+    lassign $spine x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"
+            || ![regexp {(^|/)wire\d+$} [$inst getName]]
+            || [odb::dbIntProperty_find $inst lsic_stagger] ne "NULL"} {
+            continue
+        }
+        odb::dbIntProperty_create $inst lsic_stagger 1
+        set cell [$inst getBBox]
+        set x    [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y    [$cell yMin]
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        set offset [expr {(($turn * 7) % 11 - 5) * $step}]
+        incr turn
+        set y [expr {min(max($y + $offset, $y0), $y1 - ([$cell yMax] - [$cell yMin]))}]
+        $inst setLocation [$cell xMin] $y
+        incr moved
+    }
+}
+puts "Spine repeaters staggered: $moved"
+
 set joined [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {

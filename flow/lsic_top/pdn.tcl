@@ -24,7 +24,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe  -grid top -layer M5 -width 0.120 -pitch 10.80 -offset 5.400 -spacing 0.072
-add_pdn_stripe  -grid top -layer M8 -width 0.800 -pitch 21.60 -offset 5.400 -spacing 10.000
+add_pdn_stripe  -grid top -layer M8 -width 0.800 -pitch 10.80 -offset 5.400 -spacing 4.600
 add_pdn_stripe  -grid top -layer M9 -width 1.600 -pitch 21.60 -offset 5.400 -spacing 9.200
 
 # pdngen's default cut arrays break the deck's V6 and V8 spacing, so
@@ -39,8 +39,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ===================================================================
 
 # Every slice M5 strap that an M8 strap crosses gets a via stack. At
-# an M8 pitch of 21.6 um the stacks take about one M6 track in 13 and
-# one M7 track in 20 over the slices, which the spine needs most.
+# an M8 pitch of 21.6 um the stacks took about one M6 track in 13 and
+# one M7 track in 20 over the slices, where the spine's detours used 6
+# and 11 % of those layers. Sign-off's drop analysis then read 6.76 %
+# at the middles of the slices, whose current ran up to 10.8 um along
+# their 0.31 um M5 straps to the next stack (run T12, ir/VDD.current.csv:
+# the largest currents over slice 3 lie on M8 and on the M5 straps
+# below each M8 crossing). The M8 pitch is now 10.8 um, which halves
+# that run and doubles the stacks, on the same M6 and M7 tracks.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells lsic_slice \
     -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078

@@ -52,6 +52,13 @@ write_groups $report "Before padding, global route parasitics" $arrivals
 # buffers in the spine can leave a few overflowed gcells, which are
 # left to the detailed router, so every incremental route here allows
 # congestion and the last one reports it.
+#
+# Global-route parasitics read clk_axi's chain of pads slower and the
+# clk_core trunk faster than the extraction of the routed top: in run
+# T12, padded here to within 3.5 ps of the south band, clk_axi reached
+# its registers 36.6 ps (slow) and 33.8 ps (fast) before the south
+# band's once routed. Its goal here lies TOP_AXI_ROUTE_BIAS later.
+set ::axi_bias $::env(TOP_AXI_ROUTE_BIAS)
 set corners $::env(TOP_PAD_CORNERS)
 set target  [dict create]
 foreach corner $::env(CORNERS) {

@@ -4,19 +4,4 @@
 
 source $::env(TOP_FLOW)/legalize.tcl
 
-# The platform takes 25 % off every layer's capacity. The placed top's
-# probe then overflowed by 873, nearly all in the spine where rows 0
-# and 1 meet (y 460 to 520 um), on M3, M5 and M7 up the channel and
-# on M6 at its edges, where the spine spreads over the slices. M4 and
-# M5 carry long straight runs with few pins, so they lose only 10 %.
-# M2 and M3 hold the pin access of the dense station rows and lose
-# 20 % and 15 %.
-#
-# Over the slices M6 and M7 carry only the spine's detours and the
-# grid's via stacks, 6 % and 11 % of their tracks after five rounds,
-# while their overflow (842 and 633 of 2,896) lay next to the top of
-# each row's spine, where the slices' pins enter. They lose nothing.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4-M5 0.10
-set_global_routing_layer_adjustment M6-M7 0.0
+source [file join [file dirname [info script]] grt_layers.tcl]

@@ -65,10 +65,16 @@ for {set core_number 0} {$core_number < 8} {incr core_number} {
 # Row stations, in the spine beside their row
 # ===================================================================
 
+# Row 0's region ends TOP_NORTH_FUNNEL below the slices' north edge,
+# where every spine wire turns from the north band into the spine.
 set spine_west [expr {$west + $slice_width}]
 for {set row 0} {$row < 4} {incr row} {
     set y0 [expr {$base + [row_base $row $south $row_pitch]}]
-    add_region row$row u_row$row [list $spine_west $y0 [expr {$spine_west + $spine}] [expr {$y0 + $slice_height}]]
+    set y1 [expr {$y0 + $slice_height}]
+    if {$row == 0} {
+        set y1 [expr {$y1 - $::env(TOP_NORTH_FUNNEL)}]
+    }
+    add_region row$row u_row$row [list $spine_west $y0 [expr {$spine_west + $spine}] $y1]
 }
 
 # ===================================================================

@@ -4,9 +4,14 @@
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+export ECO_LAYERS_TCL        = $(TOP_FLOW)/grt_layers.tcl
 
 # The taps are padded again on the routed trunk before any repair on
 # the global route's parasitics, so post_grt.tcl runs that repair in
 # place of the flow's. Unrepaired, global route left 191 slew
 # violations on long wires (up to 740 ps).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# clk_axi's padding goal on global route lies this many ps after the
+# south band's clk_core registers (post_grt.tcl)
+export TOP_AXI_ROUTE_BIAS = 30

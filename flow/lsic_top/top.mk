@@ -49,7 +49,8 @@ TOP_PLACE_INPUTS     := flow/lsic_top/place.mk flow/lsic_top/new_cells.tcl flow/
 TOP_CTS_INPUTS       := flow/lsic_top/cts.mk flow/lsic_top/pre_cts.tcl flow/lsic_top/post_cts.tcl \
                         flow/lsic_top/clock_trunk.tcl flow/lsic_top/scan_stitch.tcl flow/lsic_top/clock_groups.tcl \
                         flow/lsic_top/legalize.tcl
-TOP_GRT_INPUTS       := flow/lsic_top/route.mk flow/lsic_top/pre_grt.tcl flow/lsic_top/post_grt.tcl
+TOP_GRT_INPUTS       := flow/lsic_top/route.mk flow/lsic_top/pre_grt.tcl flow/lsic_top/post_grt.tcl \
+                        flow/lsic_top/grt_layers.tcl
 
 # The views come from the finished slice. SLICE_VIEW_STAGE = place takes
 # them from the placed slice, whose timing models have no clock tree;
@@ -72,7 +73,8 @@ top_place_key     := $(call content_key,$(TOP_PLACE_INPUTS),$(top_floorplan_key)
 top_cts_key       := $(call content_key,$(TOP_CTS_INPUTS),$(top_place_key))
 top_grt_key       := $(call content_key,$(TOP_GRT_INPUTS),$(top_cts_key))
 top_route_key     := $(call content_key,/dev/null,route $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_grt_key))
-top_final_key     := $(call content_key,/dev/null,final $(top_route_key))
+top_vt_key        := $(call content_key,flow/common/vt_eco.tcl flow/common/vt_apply.tcl,$(top_route_key))
+top_final_key     := $(call content_key,/dev/null,final $(top_vt_key))
 
 # ===================================================================
 # Slice views
@@ -128,10 +130,11 @@ $(TOP_STAMPS)/place-$(top_place_key): $(TOP_STAMPS)/floorplan-$(top_floorplan_ke
 # Clock tree, routing and GDS
 # ===================================================================
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-vt top-final
 top-cts:   $(TOP_STAMPS)/cts-$(top_cts_key)
 top-grt:   $(TOP_STAMPS)/grt-$(top_grt_key)
 top-route: $(TOP_STAMPS)/route-$(top_route_key)
+top-vt:    $(TOP_STAMPS)/vt-$(top_vt_key)
 top-final: $(TOP_STAMPS)/final-$(top_final_key)
 
 # Trunk, taps and scan chains, the taps' trees, padding and repair
@@ -153,9 +156,20 @@ $(TOP_STAMPS)/route-$(top_route_key): $(TOP_STAMPS)/grt-$(top_grt_key)
 	$(TOP_ORFS) NUM_CORES=$(TOP_DRT_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Setup repair by threshold swaps on extracted parasitics, as in the
+# slice: in run T12 nothing repaired after global route, where repair
+# ended at -99.1 ps, and sign-off read -485.8 ps after legalization and
+# detailed route.
+$(TOP_STAMPS)/vt-$(top_vt_key): $(TOP_STAMPS)/route-$(top_route_key)
+	rm -f $(TOP_STAMPS)/vt-*
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_apply
+	touch $@
+
 # The slices' layout comes from the finished slice's own GDS.
-$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/route-$(top_route_key)
+$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/vt-$(top_vt_key)
 	rm -f $(TOP_STAMPS)/final-*
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 	touch $@

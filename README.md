@@ -11,7 +11,7 @@ four mirrored rows on a vertical spine.
 
 ![Routed slice, run S22 (S23 differs only in cell flavors)](runs/lsic_slice_s22_routed.png)
 
-![Routed top, run T12](runs/lsic_top_t12_routed.png)
+![Routed top, run T13](runs/lsic_top_t13_routed.png)
 
 **The design is not signed off.** Both levels are routed and have a GDS,
 and each has had a whole `signoff` run; every failing item is listed in
@@ -28,12 +28,18 @@ signoff/pending with its figure and cause.
   the same run's equiv proves the final netlist equal to the synthesized
   one and gatesim passes on it (records runs/slice_s13_route.rst and
   runs/slice_s19_swaps.rst).
-- Top (run T12, on the views of the earlier slice run S21 and streamed
-  with S22's slice GDS): SIGNOFF FAIL, 19 checks passed. Its detailed
-  route ends after ten passes with 3,222 markers, most at the spine's
-  north end, and its setup misses by 485.8 ps at SS; equiv and rtl fail
-  only on the eight slice scan inputs that the top's scan stitching
-  rewires, which the command cannot take as inserted (`tool:` rows).
+- Top (run T13, on S23's views and streamed with S23's GDS): SIGNOFF
+  FAIL, 19 checks passed; failed routing (a new shorts item) and slack
+  (a new output-setup item at TT), every other failing item open in
+  signoff/pending. Row 0's region now leaves the spine's north end to
+  the wires, and its detailed route ends after ten passes with 245
+  markers and 32 shorts, nearly all at the top of row 1's spine (T12:
+  3,222, most at the north end). Setup misses by 351.9 ps at SS on 12
+  endpoints (T12: 485.8 ps on 103), hold by 12.4 ps at FF; port skew
+  and VDD's drop now pass (VSS reads 2.0036 % against 2 %). equiv and rtl
+  fail only on the eight slice scan inputs that the top's scan
+  stitching rewires, which the command cannot take as inserted
+  (`tool:` rows).
 
 The RTL is frozen at commit 9506f99.
 
@@ -43,36 +49,37 @@ The table gives each target of the statement of work against the latest
 measured figure and the run that gave it. The runs are recorded in
 runs/README.rst. Slice figures marked S23 (and S22) come from the whole sign-off runs
 of the slice (`signoff run signoff/lsic_slice.toml -j 8 --record`) and top
-figures marked T12 from the top's (`signoff run signoff/lsic_top.toml -j 8
+figures marked T13 from the top's (`signoff run signoff/lsic_top.toml -j 8
 --record`), both recorded in runs/signoff.csv; S21 and S13 are earlier
-slice runs (commits f1e67eb and deb9675).
+slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
+97b8a61).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice setup at SS, routed | WNS at least 0 | -18.3 ps, 1 endpoint (open); S22 -181.8 ps on 103, S21 -67.5 ps on 6 | S23 |
 | Slice hold at SS, TT and FF, routed | WNS at least 0 | -44.7 ps at SS, -68.8 ps at TT, -82.3 ps at FF on 304 endpoints (open), as S22; S21 -193.5, -196.5 and -193.3 ps | S23 |
-| Top setup at SS, routed | WNS at least 0 | -485.8 ps, 103 endpoints, 3.052 ns in all (open): row 1's response registers into slices 2 and 3, and the L2 port's inputs | T12 |
-| Top hold at SS, TT and FF, routed | WNS at least 0 | -7.5 ps at SS, -18.5 ps at TT, -31.3 ps at FF on 238 endpoints (open) | T12 |
-| North-station and L2-port clock arrival | within 30 ps of their mean | -28.0 to +25.3 ps (slow), -25.9 to +24.9 ps (fast), routed top with its own extraction (`make top-clock-report`) | T12 |
+| Top setup at SS, routed | WNS at least 0 | -351.9 ps, 12 endpoints, 1.453 ns in all (open): a hold delay cell on a spine wire into slice 3, and scan paths timed at the functional period; T12 -485.8 ps on 103 | T13 |
+| Top hold at SS, TT and FF, routed | WNS at least 0 | met at SS, -8.2 ps at TT on 20, -12.4 ps at FF on 77 endpoints (open); T12 -7.5, -18.5 and -31.3 ps | T13 |
+| North-station and L2-port clock arrival | within 30 ps of their mean | -30.5 to +37.2 ps (slow, over), -22.2 to +21.7 ps (fast), routed top with its own extraction (`make top-clock-report`); sign-off's port skew passes; T12 -28.0 to +25.3 and -25.9 to +24.9 ps | T13 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
-| Die, channels between rows | at most 10 um | 230.36 x 654.48 um (150,769 um2), 2.70 um channels | C2, T12 |
+| Die, channels between rows | at most 10 um | 230.36 x 654.48 um (150,769 um2), 2.70 um channels | C2, T13 |
 | Slice routing | no marker | 4 markers after 33 detailed route passes, none a short (open); S21 11 with 2 shorts | S22, S23 |
 | Slice static IR drop | 0.5% | VDD 2.53%, VSS 7.79% with straps over every macro, worst at the north macros (open; the limit's macro power misstates the requirements) | S23 |
 | Slice DRC and LVS | as the limits say | DRC 2 markers of M4 spacing at one place (open), on the 36 of 150 windows that the command samples; LVS clean | S22, S23 |
-| Top routing | no marker | 3,222 markers after 10 detailed route passes, 2,673 at the spine's north end (open) | T12 |
-| Top DRC and LVS | as the limits say | DRC 50,543 markers in 19 rules in the spine (open); LVS 109 shorts (open) | T12 |
-| Top static IR drop | 2% | VDD 6.76%, VSS 2.80%, worst at slice 3 (open) | T12 |
-| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -678.6 ps at SS, hold -79.9 ps at FF; shift: setup +1,192.3 ps, hold -79.9 ps; budgets exceeded in all eight contexts (open) | `make flat-timing` on T12 with S22 slices |
+| Top routing | no marker | 245 markers and 32 shorts after 10 detailed route passes, 204 markers at the top of row 1's spine, none at the north end (open); T12 3,222 | T13 |
+| Top DRC and LVS | as the limits say | DRC 51,735 markers in 8 rules in the spine, on the 317 of 1,584 windows that the command samples (open); LVS 25 shorts (open); T12 19 rules, 109 shorts | T13 |
+| Top static IR drop | 2% | VDD passes, VSS 2.0036% at slice 5 (open), with M8 straps every 10.8 um; T12 VDD 6.76%, VSS 2.80% | T13 |
+| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -542.2 ps at SS, hold -79.6 ps at FF; shift: setup +1,187.4 ps, hold -79.6 ps; budgets exceeded in all eight contexts, 3 to 42 ports a slice at SS (open); T12 with S22: -678.6 and -79.9 ps | `make flat-timing` on T13 with S23 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
-| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.3% (3,419 of 33,073 logic cells in its final netlist); with eight S23 slices 9.9% | S23, T12 |
+| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.7% (3,608 of 33,867 cells in its final database, fill and taps aside); with eight S23 slices 9.9% | S23, T13 |
 | Slice size | about 24,000 cells | 25,427 cells after synthesis | S10, S13 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
 | Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,679 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T12 with S22), and the broken-chain copy fails on chain 5 alone | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
-| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 28.2 ps (SS) and 26.1 ps (FF) of their mean against 30, clk_core registers spread 121.9 ps (SS), clk_axi 3.4 ps | `make clock-skew` on S23's and T12's sign-off netlists |
+| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 37.4 ps (SS, over 30: the report fails) and 22.2 ps (FF) of their mean, clk_core registers spread 186.7 ps (SS), clk_axi 2.9 ps; T12 28.2 and 26.1 ps | `make clock-skew` on S23's and T13's sign-off netlists |
 
 ## Open items
 
@@ -98,34 +105,38 @@ slice runs (commits f1e67eb and deb9675).
   analysis takes each fakeram at its view's own 2.28 mW plus the limits'
   figure, so a tag way counts 2.9 mW where the statement of work takes
   0.6 mW.
-- Top (run T12): built on the views of slice S21 and streamed with S22's
-  GDS, so it must be built again on S23's views (`make top-final`). Its
-  detailed route ends after ten passes with 3,222 markers, 2,673 of them
-  in one 20 um box at the spine's north end, where the north station's
-  registers, delay cells and tree buffers crowd the spine (as in T9;
-  T11's padding of the row stations did not clear it), and 410 at the
-  row 1/2 boundary; lvs finds 109 shorts and drc 50,543 markers there.
-  The north station needs room beyond the spine's 30 um before the top
-  can route clean.
-- Top timing (T12 sign-off): setup -485.8 ps at SS, worst from row 1's
-  response data registers, whose QN drives 72 fF into two slices, and at
-  the L2 port's inputs; hold -31.3 ps at FF on 238 endpoints, the AXI
-  registers into the event counters and the core ports into the north
-  stations. Nothing repairs after the top's detailed route. clk_axi
-  reaches its registers 34 to 37 ps before the south band's clk_core
-  registers (routed, own extraction).
-- Top IR drop VDD 6.76 %, VSS 2.80 % against 2 %, worst at slice 3, not
-  analysed yet.
-- Top equiv and rtl (`tool:` rows): the top's scan stitching rewires the
-  eight slices' scan_in[0], and `[[inserted]]` takes only ports; `make
-  scan-check-top-final` shifts through those pins instead.
-- Flat timing (`make flat-timing`, T12 with S22 slices): func setup
-  -678.6 ps at the slow corner, hold -79.9 ps at the fast one; the slice
-  port budgets are exceeded in all eight contexts (10 to 144 ports a
-  slice at the slow corner).
+- Top routing (run T13): row 0's region now ends 21.6 um below the
+  slices' north edge, and the north end, where T12 left 2,673 of its
+  3,222 markers, routes clean. The route ends after ten passes with 245
+  markers and 32 shorts, 204 of the markers in one 20 um box at the top
+  of row 1's spine, where row 1's station ends nearest the north beside the spine's wire
+  repeaters (398 um2 of cells in the spine's 620 um2 there after
+  placement, 64 %, as in T12; the stagger of T13 did not thin that
+  bin); lvs finds 25 shorts and drc 51,735 markers there. The row stations' ends and their repeaters need more
+  spine than they get.
+- Top timing (T13 sign-off): setup -351.9 ps at SS on 12 endpoints, the
+  worst a hold delay cell that drives 59 fF of spine wire into slice 3,
+  most others scan paths that the functional mode times at 1.25 ns
+  (lockup latch to the north stations' SI pins, about 640 um of wire);
+  hold -12.4 ps at FF on 77 endpoints; output setup at scan_out[1].
+  Nothing resizes or buffers after global route, and the threshold
+  swaps on the routed top (`make top-vt`) took its own extraction from
+  -799.6 to -351.9 ps with 20 swaps. The scan paths would need
+  functional-mode exceptions with a proof, which the constraints do not
+  have yet.
+- Top clocks: the port registers spread -30.5 to +37.2 ps about their
+  mean at the slow corner (routed, own extraction; sign-off's port skew
+  passes), clock slew 115.2 ps at TT on 50 pins of row 1's tap trees;
+  clk_axi within 15.3 ps of the south band (T12: 36.6 ps early).
+- Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13).
+- Flat timing (`make flat-timing`, T13 with S23 slices): func setup
+  -542.2 ps at the slow corner (row 1's req_valid[1] into slice 3, the
+  path of the top's worst setup), hold -79.6 ps at the fast one; the slice port budgets are exceeded in all eight
+  contexts (3 to 42 ports a slice at the slow corner, 10 to 74 at the
+  fast one, where input hold margins reach -61.1 ps at slice 3).
 - `make signoff` has not been run whole: the slice to GDS, the top to
   GDS, both sign-off runs and the own checks take about five hours on
-  this machine, and their steps were run one by one (runs S22, S23, T12).
+  this machine, and their steps were run one by one (runs S23, T13).
 - The top's own logic synthesizes to 20,848 cells against the planned
   16,000, most of it the 32 event counters.
 - Mutant survivors (slice 17, 26 and 94, top 30 and 101) have no effect at
@@ -156,7 +167,7 @@ netlist, whose slice views then come from the placed slice
 | `make slice-routed-image` | picture of the finished slice, and its 64-colour copy |
 | `make slice-eco` | slew, setup and hold repair on the routed slice and a new global and detailed route of the whole slice, into 5_4_hold_eco.odb, outside the chain to GDS |
 | `make slice-ir-sources` | writes signoff/lsic_slice.power.toml, the slice's feed points at the top's via stacks |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | slice views, top synthesis to GDS, detailed route ten passes at eight threads (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-vt`, `top-final` | slice views, top synthesis to GDS, detailed route ten passes at eight threads, threshold swaps for setup on extracted parasitics as in the slice (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
 | `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session, on the finished top's own extraction once it exists |
 | `make reset-x-check` | four-state reset simulation of both levels |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
