@@ -206,3 +206,15 @@ placement, and carries nearly all markers left; the stagger did not
 thin it. The functional mode times the scan shift paths at 1.25 ns,
 and the flow repairs them: that needs exceptions with a proof in a later
 constraint change, which rebuilds the top from synthesis.
+
+Scan shift on the final netlists
+--------------------------------
+
+``make scan-check-top-final`` on T13's and S23's final netlists: PASS,
+the 8 chains of 5,675 to 5,678 flip-flops and 7 lockup latches each
+(45,414 scan flip-flops, all on a chain) shift exactly their length
+(about 100 minutes in Icarus). ``make test-scan-check-top-final`` on a
+copy of T13's netlist with the scan input 300 flip-flops before slice
+5's scan_in[0] tied low failed as it must, on chain 5 alone ("shift
+chain 5: 2621 of 5241 bits wrong, first at bit 3"), and the target
+passed.

@@ -78,7 +78,7 @@ slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
-| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,679 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T12 with S22), and the broken-chain copy fails on chain 5 alone | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
+| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,678 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T13 with S23; T12 with S22 too), and the broken-chain copy fails on chain 5 alone (T13) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
 | Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 37.4 ps (SS, over 30: the report fails) and 22.2 ps (FF) of their mean, clk_core registers spread 186.7 ps (SS), clk_axi 2.9 ps; T12 28.2 and 26.1 ps | `make clock-skew` on S23's and T13's sign-off netlists |
 
 ## Open items
