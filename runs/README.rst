@@ -59,6 +59,7 @@ S23     slice  GDS             -18.3     -18          -82   0         4      98.
 T12     top    GDS             -485.8    -3,052       -31   0         3,222  230.4 x 654.5     top_t12_route.rst
 C11     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T13     top    GDS             -351.9    -1,453       -12   0         245    230.4 x 654.5     top_t13_spread.rst
+C12     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's

@@ -212,3 +212,20 @@ each). All nine steps passed in 15.4 minutes on this machine:
    --- top-synth passed in 80 s
    --- top-early passed in 36 s
    ci: 9 passed, 0 failed
+
+Run C12 ran ``.ci/run`` on a clean clone of commit 0f2fd20 with an empty
+home folder, beside the top's main scan simulation (Icarus, one core).
+All nine steps passed in 17.4 minutes on this machine:
+
+.. code-block:: text
+
+   --- cases-current passed in 2 s
+   --- slice-function passed in 77 s
+   --- top-function passed in 358 s
+   --- slice-place passed in 434 s
+   --- floorplan-check passed in 2 s
+   --- floorplan-bad passed in 2 s
+   --- slice-early passed in 36 s
+   --- top-synth passed in 95 s
+   --- top-early passed in 36 s
+   ci: 9 passed, 0 failed
