@@ -214,7 +214,8 @@ each). All nine steps passed in 15.4 minutes on this machine:
    ci: 9 passed, 0 failed
 
 Run C12 ran ``.ci/run`` on a clean clone of commit 0f2fd20 with an empty
-home folder, beside the top's main scan simulation (Icarus, one core).
+home folder, its first seven minutes beside the end of the top's main scan
+simulation (Icarus, one core).
 All nine steps passed in 17.4 minutes on this machine:
 
 .. code-block:: text
