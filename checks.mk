@@ -259,6 +259,27 @@ test-clock-skew: $(FLAT_BUILD)/placed/lsic_slice.spef
 	grep "^FAIL clock-skew lsic_slice slow: registers [0-9.]* ps from the registers mean, limit 0.0" $(FLAT_BUILD)/test_skew.log
 
 # ===================================================================
+# Proof of the top's setup false paths into SI
+# ===================================================================
+
+# On sign-off's final netlists, in the functional mode. In shift mode
+# SE is 1, so the same check must fail on its premise.
+scan_si_proof = PROOF_LIBS="$$(cat $(FLAT_BUILD)/liberty/slow.libs)" \
+                PROOF_NETLISTS="$(SIGNOFF_OUT)/lsic_slice/layout/final.v $(SIGNOFF_OUT)/lsic_top/layout/final.v" \
+                PROOF_SDC="constraints/lsic_top.sdc constraints/lsic_top_scan.sdc" PROOF_MODE=$(1) \
+                $(FLAT_STA) scripts/scan_si_proof.tcl > $(OWN_CHECKS)/scan_si_proof_$(1).log 2>&1
+
+.PHONY: scan-si-proof test-scan-si-proof
+scan-si-proof: $(FLAT_LIBERTY)
+	mkdir -p $(OWN_CHECKS)
+	$(call scan_si_proof,func); status=$$?; grep -E "^(PASS|FAIL) " $(OWN_CHECKS)/scan_si_proof_func.log; exit $$status
+
+test-scan-si-proof: $(FLAT_LIBERTY)
+	mkdir -p $(OWN_CHECKS)
+	! $(call scan_si_proof,shift)
+	grep "^FAIL scan-si-proof shift: SE of .* is '1' in shift mode, not the constant 0" $(OWN_CHECKS)/scan_si_proof_shift.log
+
+# ===================================================================
 # Whole sign-off, both levels
 # ===================================================================
 
@@ -272,5 +293,6 @@ signoff:
 	$(MAKE) scan-check-slice-final || status=1; \
 	$(MAKE) top-final SLICE_VIEW_STAGE=final || status=1; \
 	signoff run signoff/lsic_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) scan-check-top-final scan-si-proof || status=1; \
 	$(MAKE) reset-x-check flat-timing clock-skew || status=1; \
 	exit $$status

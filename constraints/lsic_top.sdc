@@ -117,3 +117,12 @@ set axi_reset_stage [get_pins {u_reset/u_axi_sync/first_stage*/D}]
 set_input_delay 0 -clock clk_axi [get_ports rst_axi_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_axi_n] -to $axi_reset_stage
 set_false_path -hold -from [get_ports rst_axi_n] -to $axi_reset_stage
+
+
+# ===================================================================
+# Scan inputs outside the shift mode
+# ===================================================================
+
+# The setup false paths into the scan flip-flops' SI pins stand in
+# constraints/lsic_top_scan.sdc, read after this file, as the flow
+# reads them only once the flip-flops have become scan flip-flops.

@@ -6,17 +6,7 @@
 # Settings and inputs
 # ===================================================================
 
-proc fail {message} {
-    puts "FAIL $::check: $message"
-    exit 1
-}
-
-proc readable {path} {
-    if {$path eq "" || ![file isfile $path] || ![file readable $path] || [file size $path] == 0} {
-        fail "missing input '$path'"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] check_util.tcl]
 
 set level  $::env(FLAT_LEVEL)
 set mode   $::env(FLAT_MODE)
@@ -125,7 +115,12 @@ if {$level eq "lsic_top"} {
     }
 }
 
+# The top's scan exceptions stand in a file of their own, read after
+# its SDC, as sign-off reads them.
 set sdc constraints/$level.sdc
+if {$level eq "lsic_top"} {
+    lappend sdc constraints/lsic_top_scan.sdc
+}
 if {[info exists ::env(FLAT_SDC)]} {
     set sdc $::env(FLAT_SDC)
 }
@@ -134,7 +129,9 @@ if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 log_begin $out/sdc.log
-source [readable $sdc]
+foreach file $sdc {
+    source [readable $file]
+}
 log_end
 
 if {$level eq "lsic_top"} {

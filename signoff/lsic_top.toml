@@ -28,11 +28,11 @@ load_ff   = 4.0
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/lsic_top.sdc"]
+sdc  = ["constraints/lsic_top.sdc", "constraints/lsic_top_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/lsic_top.sdc"]
+sdc  = ["constraints/lsic_top.sdc", "constraints/lsic_top_scan.sdc"]
 
 [[macro]]
 name = "lsic_slice"

@@ -64,4 +64,4 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/setRC.tcl
 # Scan
 # ===================================================================
 
-export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl

@@ -44,7 +44,7 @@ TOP_SYNTH_INPUTS     := $(TOP_SOURCES) constraints/lsic_top.sdc flow/common/asap
 TOP_FLOORPLAN_INPUTS := flow/lsic_top/floorplan.mk flow/lsic_top/plan.tcl flow/lsic_top/floorplan.tcl \
                         flow/lsic_top/pins.tcl flow/lsic_top/north_pins.txt flow/lsic_top/south_pins.txt \
                         flow/lsic_top/slices.tcl flow/lsic_top/regions.tcl flow/lsic_top/pdn.tcl \
-                        flow/lsic_top/setRC.tcl flow/common/scan_swap.tcl
+                        flow/lsic_top/setRC.tcl flow/common/scan_swap.tcl flow/lsic_top/post_floorplan.tcl constraints/lsic_top_scan.sdc
 TOP_PLACE_INPUTS     := flow/lsic_top/place.mk flow/lsic_top/new_cells.tcl flow/common/connect_supplies.tcl
 TOP_CTS_INPUTS       := flow/lsic_top/cts.mk flow/lsic_top/pre_cts.tcl flow/lsic_top/post_cts.tcl \
                         flow/lsic_top/clock_trunk.tcl flow/lsic_top/scan_stitch.tcl flow/lsic_top/clock_groups.tcl \

@@ -121,9 +121,15 @@ slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
   hold -12.4 ps at FF on 77 endpoints; output setup at scan_out[1].
   Nothing resizes or buffers after global route, and the threshold
   swaps on the routed top (`make top-vt`) took its own extraction from
-  -799.6 to -351.9 ps with 20 swaps. The scan paths would need
-  functional-mode exceptions with a proof, which the constraints do not
-  have yet.
+  -799.6 to -351.9 ps with 20 swaps. The scan paths into SI within
+  each clock are now false for setup in the functional mode and the
+  flow (constraints/lsic_top_scan.sdc): SE is 0 there, and an SDFH's
+  next state then does not depend on SI, which `make scan-si-proof`
+  checks on the final netlists (45,414 scan flip-flops of T13 and its
+  slices; `make test-scan-si-proof` fails in shift mode, as it must).
+  On T13's database, sign-off's slack then reads -351.9 ps on 3
+  endpoints, and its sdc, exceptions and constrained checks pass. Run
+  T14 (runs/top_t14_scan.rst) rebuilds the top with them.
 - Top clocks: the port registers spread -30.5 to +37.2 ps about their
   mean at the slow corner (routed, own extraction; sign-off's port skew
   passes), clock slew 115.2 ps at TT on 50 pins of row 1's tap trees;
@@ -174,9 +180,10 @@ netlist, whose slice views then come from the placed slice
 | `make scan-check-top-final`, `make test-scan-check-top-final` | scan shift through the eight chains of the finished top, and its broken-chain test (about 100 minutes each in Icarus) |
 | `make top-image` | picture of the finished top |
 | `make flat-timing`, `make clock-skew` | flat timing with the slice port budgets in all eight contexts, and the skew report, on the sign-off runs' netlists and parasitics (`-placed` variants on placed databases) |
+| `make scan-si-proof`, `make test-scan-si-proof` | the premises of the top's setup false paths into SI (constraints/lsic_top_scan.sdc) on the sign-off runs' final netlists: SE is the constant 0 on every scan flip-flop in the functional mode, and no SDFH next state depends on SI when SE is 0; the test runs it in shift mode, where SE is 1, and must fail |
 | `make flat-buses` | worst flat setup slack of each spine bus, for the bus plan's slack table |
 | `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks; it has not been run whole (its steps were run one by one) |
-| `make test-reset-x-check`, `test-scan-check-slice`, `test-floorplan-check`, `test-flat-timing`, `test-clock-skew` | each own check on its bad input, which must fail |
+| `make test-reset-x-check`, `test-scan-check-slice`, `test-floorplan-check`, `test-flat-timing`, `test-clock-skew`, `test-scan-si-proof` | each own check on its bad input, which must fail |
 
 Stages are redone only when the content of their inputs changes. The
 `build` folder holds every result and can be removed at any time.
