@@ -60,6 +60,8 @@ T12     top    GDS             -485.8    -3,052       -31   0         3,222  230
 C11     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T13     top    GDS             -351.9    -1,453       -12   0         245    230.4 x 654.5     top_t13_spread.rst
 C12     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T14     top    global route    -145.2    -358         +12   0         -      230.4 x 654.5     top_t14_scan.rst
+C13     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -123,3 +125,9 @@ S22's route with the swaps aimed at 50 ps of margin and three delay
 cells moved to a faster flavor; figures from its whole sign-off run.
 C11 is CI on a clean clone of commit 3ae2412: nine of nine steps
 passed.
+T14 is the top through make from synthesis with the setup false paths
+into SI; its figures are repair_timing's own at global route
+(global-route parasitics, before legalization; TNS over the failing
+endpoints, hold the repair's last WNS), and the run stopped there with
+an error of the incremental global route. C13 is CI on a clean clone of
+commit 719d5bd: nine of nine steps passed.

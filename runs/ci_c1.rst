@@ -230,3 +230,21 @@ All nine steps passed in 17.4 minutes on this machine:
    --- top-synth passed in 95 s
    --- top-early passed in 36 s
    ci: 9 passed, 0 failed
+
+Run C13 ran ``.ci/run`` on a clean clone of commit 719d5bd (the top's
+scan exceptions and their proof) with an empty home folder, beside run
+T14's global route (four threads).
+All nine steps passed in 17.2 minutes on this machine:
+
+.. code-block:: text
+
+   --- cases-current passed in 2 s
+   --- slice-function passed in 78 s
+   --- top-function passed in 345 s
+   --- slice-place passed in 444 s
+   --- floorplan-check passed in 2 s
+   --- floorplan-bad passed in 2 s
+   --- slice-early passed in 42 s
+   --- top-synth passed in 84 s
+   --- top-early passed in 33 s
+   ci: 9 passed, 0 failed

@@ -137,19 +137,6 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
-global_route -end_incremental -allow_congestion
-
-# Hold repair puts its delay cells where the pin is short of hold, on
-# the driver's side of a long spine net as well: in run T13 a delay
-# cell (HB4xp67, u_row1/hold34825) drove 59.2 fF of spine wire into
-# slice 3's core_req_valid, the worst setup path at sign-off (-351.9 ps)
-# and the worst capacitance and slew misses too, as nothing repaired
-# the design rules after it. The design rules are repaired once more
-# here, which buffers such a wire behind its delay cell.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
-detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 

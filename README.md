@@ -129,7 +129,12 @@ slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
   slices; `make test-scan-si-proof` fails in shift mode, as it must).
   On T13's database, sign-off's slack then reads -351.9 ps on 3
   endpoints, and its sdc, exceptions and constrained checks pass. Run
-  T14 (runs/top_t14_scan.rst) rebuilds the top with them.
+  T14 (runs/top_t14_scan.rst) rebuilt the top with them to global
+  route, where the repair ended at -145.2 ps on 4 endpoints (T13 -774.8
+  ps after repair), and stopped there: a second design-rule repair
+  after the hold repair, aimed at the delay cell, ended in an error of
+  the router's incremental mode (GRT-0228) and is taken out again. The
+  top has no routed database with these constraints yet.
 - Top clocks: the port registers spread -30.5 to +37.2 ps about their
   mean at the slow corner (routed, own extraction; sign-off's port skew
   passes), clock slew 115.2 ps at TT on 50 pins of row 1's tap trees;
