@@ -100,3 +100,31 @@ Not run
 
 Detailed route, threshold swaps, GDS, sign-off, the scan shift
 simulation and the clock report on T14: the run stopped before them.
+
+Spine density in T13
+--------------------
+
+For the routing hotspot at the top of row 1's spine, a probe on T13's
+6_final.odb summed the cell area (fill, taps and decaps aside) of the
+cells centred in x 95 to 150 um, by 10 um of height, and counted the
+wire and rebuffer repeaters among them (the spine is x 100.17 to 130.19
+um, 300 um2 a bin; row 1's region y 341.28 to 488.16 um, row 0's from
+490.32 um):
+
+============  ===========  =========  ====================
+Bin (y, um)   Area (um2)   Repeaters  Station cells
+============  ===========  =========  ====================
+450 to 460    54.5         99         row 1: 300
+460 to 470    197.3        375        row 1: 394
+470 to 480    224.2        306        row 1: 399
+480 to 490    184.9        90         row 1: 478
+490 to 500    207.2        348        row 0: 468
+500 to 510    178.3        488        row 0: 254
+600 to 610    177.1        404        row 0: 395
+============  ===========  =========  ====================
+
+Each row station packs at both ends of its region (row 1 also at y 340
+to 360 um), and between rows 1 and 0 the two ends meet: 60 um of spine
+at 60 to 75 % with the spine's repeaters, where T13 left 204 of its 245
+routing markers. The stations' middles (y 370 to 440 um for row 1)
+hold under 20 um2 a bin.
