@@ -62,6 +62,7 @@ T13     top    GDS             -351.9    -1,453       -12   0         245    230
 C12     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T14     top    global route    -145.2    -358         +12   0         -      230.4 x 654.5     top_t14_scan.rst
 C13     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C14     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -130,4 +131,4 @@ into SI; its figures are repair_timing's own at global route
 (global-route parasitics, before legalization; TNS over the failing
 endpoints, hold the repair's last WNS), and the run stopped there with
 an error of the incremental global route. C13 is CI on a clean clone of
-commit 719d5bd: nine of nine steps passed.
+commit 719d5bd: nine of nine steps passed; C14 on commit 8f12bcf, nine of nine in 15.8 minutes.

@@ -248,3 +248,20 @@ All nine steps passed in 17.2 minutes on this machine:
    --- top-synth passed in 84 s
    --- top-early passed in 33 s
    ci: 9 passed, 0 failed
+
+Run C14 ran ``.ci/run`` on a clean clone of commit 8f12bcf (T14's
+record, the second design-rule repair taken out) with an empty home
+folder, alone on the machine. All nine steps passed in 15.8 minutes:
+
+.. code-block:: text
+
+   --- cases-current passed in 2 s
+   --- slice-function passed in 69 s
+   --- top-function passed in 324 s
+   --- slice-place passed in 392 s
+   --- floorplan-check passed in 2 s
+   --- floorplan-bad passed in 1 s
+   --- slice-early passed in 35 s
+   --- top-synth passed in 85 s
+   --- top-early passed in 35 s
+   ci: 9 passed, 0 failed
