@@ -74,7 +74,8 @@ top_cts_key       := $(call content_key,$(TOP_CTS_INPUTS),$(top_place_key))
 top_grt_key       := $(call content_key,$(TOP_GRT_INPUTS),$(top_cts_key))
 top_route_key     := $(call content_key,/dev/null,route $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_grt_key))
 top_vt_key        := $(call content_key,flow/common/vt_eco.tcl flow/common/vt_apply.tcl,$(top_route_key))
-top_final_key     := $(call content_key,/dev/null,final $(top_vt_key))
+top_eco_key       := $(call content_key,flow/lsic_top/route_eco.tcl flow/lsic_top/new_cells.tcl constraints/lsic_top_scan.sdc,eco $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_vt_key))
+top_final_key     := $(call content_key,/dev/null,final $(top_eco_key))
 
 # ===================================================================
 # Slice views
@@ -130,11 +131,12 @@ $(TOP_STAMPS)/place-$(top_place_key): $(TOP_STAMPS)/floorplan-$(top_floorplan_ke
 # Clock tree, routing and GDS
 # ===================================================================
 
-.PHONY: top-cts top-grt top-route top-vt top-final
+.PHONY: top-cts top-grt top-route top-vt top-eco top-final
 top-cts:   $(TOP_STAMPS)/cts-$(top_cts_key)
 top-grt:   $(TOP_STAMPS)/grt-$(top_grt_key)
 top-route: $(TOP_STAMPS)/route-$(top_route_key)
 top-vt:    $(TOP_STAMPS)/vt-$(top_vt_key)
+top-eco:   $(TOP_STAMPS)/eco-$(top_eco_key)
 top-final: $(TOP_STAMPS)/final-$(top_final_key)
 
 # Trunk, taps and scan chains, the taps' trees, padding and repair
@@ -166,10 +168,21 @@ $(TOP_STAMPS)/vt-$(top_vt_key): $(TOP_STAMPS)/route-$(top_route_key)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_apply
 	touch $@
 
+# Slew, capacitance, setup and hold repair on the routed top's own
+# extraction, new cells legalized among locked old ones and only the
+# changed nets given new guides, the top routed again (route_eco.tcl): in run T13 the last repair
+# ran on global-route parasitics, and a hold delay cell then drove 59.2
+# fF of spine wire on the worst setup path.
+$(TOP_STAMPS)/eco-$(top_eco_key): $(TOP_STAMPS)/vt-$(top_vt_key)
+	rm -f $(TOP_STAMPS)/eco-*
+	$(TOP_ORFS) NUM_CORES=$(TOP_DRT_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/lsic_top/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco
+	touch $@
+
 # The slices' layout comes from the finished slice's own GDS.
-$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/vt-$(top_vt_key)
+$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/eco-$(top_eco_key)
 	rm -f $(TOP_STAMPS)/final-*
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_5_route_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 	touch $@
