@@ -63,6 +63,10 @@ C12     both   CI checks       -         -            -     -         -      -  
 T14     top    global route    -145.2    -358         +12   0         -      230.4 x 654.5     top_t14_scan.rst
 C13     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 C14     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T15     top    GDS             -622.1    -1,316       -8    0         94     230.4 x 654.5     top_t15_eco.rst
+E6      top    ECO, not kept   -1,678.9  -33,990      -839  -         18     230.4 x 654.5     top_t15_eco.rst
+C15     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T16     top    ECO, failed     -198.6    -493         +5    63        -      230.4 x 654.5     top_t15_eco.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -132,3 +136,16 @@ into SI; its figures are repair_timing's own at global route
 endpoints, hold the repair's last WNS), and the run stopped there with
 an error of the incremental global route. C13 is CI on a clean clone of
 commit 719d5bd: nine of nine steps passed; C14 on commit 8f12bcf, nine of nine in 15.8 minutes.
+T15 is the top from T14's tree stage through GDS with the flow of
+commit e3665b6; its figures are from a whole sign-off run on a
+configuration copy that points at its results (hold at FF, DRC column:
+the sign-off routing markers), not recorded in runs/signoff.csv. E6 is
+the first repair stage on T15's routed database; its figures are the
+session's own after its route along congested incremental guides
+(TNS over all failing endpoints, markers after pass 10), and its
+database is not kept. C15 is CI on a clean clone of commit 357541a:
+nine of nine steps passed in 17.7 minutes, beside other runs. T16 is
+the repair stage of commit 357541a on T15's routed database; its WNS,
+TNS (over the failing endpoints) and hold are the session's own after
+repair and before any route, its overflow that of the global route of
+the whole repaired top after 30 rounds, where it stopped.

@@ -265,3 +265,21 @@ folder, alone on the machine. All nine steps passed in 15.8 minutes:
    --- top-synth passed in 85 s
    --- top-early passed in 35 s
    ci: 9 passed, 0 failed
+
+Run C15 ran ``.ci/run`` on a clean clone of commit 357541a (the repair
+stage on the routed top) with an empty home folder, beside a top repair
+run, a sign-off run and a scan simulation. All nine steps passed in
+17.7 minutes:
+
+.. code-block:: text
+
+   --- cases-current passed in 3 s
+   --- slice-function passed in 83 s
+   --- top-function passed in 382 s
+   --- slice-place passed in 417 s
+   --- floorplan-check passed in 2 s
+   --- floorplan-bad passed in 2 s
+   --- slice-early passed in 41 s
+   --- top-synth passed in 90 s
+   --- top-early passed in 40 s
+   ci: 9 passed, 0 failed

@@ -75,7 +75,7 @@ top_grt_key       := $(call content_key,$(TOP_GRT_INPUTS),$(top_cts_key))
 top_route_key     := $(call content_key,/dev/null,route $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_grt_key))
 top_vt_key        := $(call content_key,flow/common/vt_eco.tcl flow/common/vt_apply.tcl,$(top_route_key))
 top_eco_key       := $(call content_key,flow/lsic_top/route_eco.tcl flow/lsic_top/new_cells.tcl constraints/lsic_top_scan.sdc,eco $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_vt_key))
-top_final_key     := $(call content_key,/dev/null,final $(top_eco_key))
+top_final_key     := $(call content_key,/dev/null,final $(top_vt_key))
 
 # ===================================================================
 # Slice views
@@ -169,10 +169,12 @@ $(TOP_STAMPS)/vt-$(top_vt_key): $(TOP_STAMPS)/route-$(top_route_key)
 	touch $@
 
 # Slew, capacitance, setup and hold repair on the routed top's own
-# extraction, new cells legalized among locked old ones and only the
-# changed nets given new guides, the top routed again (route_eco.tcl): in run T13 the last repair
-# ran on global-route parasitics, and a hold delay cell then drove 59.2
-# fF of spine wire on the worst setup path.
+# extraction, new cells legalized among locked old ones and the whole
+# top routed again (route_eco.tcl), into 5_5_route_eco.odb: in run T13
+# the last repair ran on global-route parasitics, and a hold delay cell
+# then drove 59.2 fF of spine wire on the worst setup path. The stage
+# stays outside the chain to GDS until a run of it has passed sign-off's
+# timing and routing checks (runs E6 and T16, runs/top_t15_eco.rst).
 $(TOP_STAMPS)/eco-$(top_eco_key): $(TOP_STAMPS)/vt-$(top_vt_key)
 	rm -f $(TOP_STAMPS)/eco-*
 	$(TOP_ORFS) NUM_CORES=$(TOP_DRT_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END) run \
@@ -180,9 +182,9 @@ $(TOP_STAMPS)/eco-$(top_eco_key): $(TOP_STAMPS)/vt-$(top_vt_key)
 	touch $@
 
 # The slices' layout comes from the finished slice's own GDS.
-$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/eco-$(top_eco_key)
+$(TOP_STAMPS)/final-$(top_final_key): $(TOP_STAMPS)/vt-$(top_vt_key)
 	rm -f $(TOP_STAMPS)/final-*
-	cp $(TOP_RESULTS)/5_5_route_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) ADDITIONAL_GDS=$(SLICE_RESULTS)/6_final.gds do-gds
 	touch $@

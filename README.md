@@ -11,7 +11,7 @@ four mirrored rows on a vertical spine.
 
 ![Routed slice, run S22 (S23 differs only in cell flavors)](runs/lsic_slice_s22_routed.png)
 
-![Routed top, run T13](runs/lsic_top_t13_routed.png)
+![Routed top, run T15](runs/lsic_top_t15_routed.png)
 
 **The design is not signed off.** Both levels are routed and have a GDS,
 and each has had a whole `signoff` run; every failing item is listed in
@@ -28,18 +28,31 @@ signoff/pending with its figure and cause.
   the same run's equiv proves the final netlist equal to the synthesized
   one and gatesim passes on it (records runs/slice_s13_route.rst and
   runs/slice_s19_swaps.rst).
-- Top (run T13, on S23's views and streamed with S23's GDS): SIGNOFF
-  FAIL, 19 checks passed; failed routing (a new shorts item) and slack
-  (a new output-setup item at TT), every other failing item open in
-  signoff/pending. Row 0's region now leaves the spine's north end to
-  the wires, and its detailed route ends after ten passes with 245
-  markers and 32 shorts, nearly all at the top of row 1's spine (T12:
-  3,222, most at the north end). Setup misses by 351.9 ps at SS on 12
-  endpoints (T12: 485.8 ps on 103), hold by 12.4 ps at FF; port skew
-  and VDD's drop now pass (VSS reads 2.0036 % against 2 %). equiv and rtl
-  fail only on the eight slice scan inputs that the top's scan
-  stitching rewires, which the command cannot take as inserted
-  (`tool:` rows).
+- Top (run T15, from T14's tree stage with the setup false paths into
+  SI, on S23's views and streamed with S23's GDS; whole sign-off run on
+  a configuration copy that points at T15's results, not recorded):
+  SIGNOFF FAIL with routing, slack, electrical, ir, drc, lvs, equiv and
+  rtl failing (runs/top_t15_eco.rst). The detailed route ends after ten
+  passes with 94 markers and 24 shorts (T13: 245 and 32), at the top of
+  row 1's spine and at row 0's station, beside the slices' pins. Setup
+  misses by 622.1 ps at SS on 8 endpoints, the worst through one
+  station gate that drives 90.7 fF of spine wire (T13: 351.9 ps through
+  a hold delay cell), and by 199.6 ps at the outputs scan_out[0] and
+  [1]; hold by 8.4 ps at FF. Clock slew and port skew now pass (T13:
+  clock slew 115.2 ps); VSS drop reads 2.0036 % against 2 %. equiv and
+  rtl fail only on the eight slice scan inputs that the top's scan
+  stitching rewires, which the command cannot take as inserted (`tool:`
+  rows). T13 stays the last recorded run (runs/signoff.csv).
+- A repair stage on the routed top (`make top-eco`, route_eco.tcl)
+  repairs on its own extraction and routes the top again; on T15 its
+  repair took setup from -622.1 to -198.6 ps and hold from -8.2 to +5.1
+  ps before the route (run E6). Its first route, along an incremental
+  global route that ended congested, drew short nets over 700 um and is
+  not kept; run T16 removed every wire after the same repair and
+  stopped in the new global route with 63 overflows after its 30 rounds
+  (GRT-0116), so no repaired top is routed. The stage stays outside the
+  chain to GDS until a run of it passes sign-off's timing and routing
+  checks.
 
 The RTL is frozen at commit 9506f99.
 
@@ -52,23 +65,26 @@ of the slice (`signoff run signoff/lsic_slice.toml -j 8 --record`) and top
 figures marked T13 from the top's (`signoff run signoff/lsic_top.toml -j 8
 --record`), both recorded in runs/signoff.csv; S21 and S13 are earlier
 slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
-97b8a61).
+97b8a61). Top figures marked T15 come from a whole sign-off run (`signoff
+run` on a copy of signoff/lsic_top.toml that points at T15's results, four
+jobs), which is not recorded: T15 is the flow of commit e3665b6, taken
+from T14's tree stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice setup at SS, routed | WNS at least 0 | -18.3 ps, 1 endpoint (open); S22 -181.8 ps on 103, S21 -67.5 ps on 6 | S23 |
 | Slice hold at SS, TT and FF, routed | WNS at least 0 | -44.7 ps at SS, -68.8 ps at TT, -82.3 ps at FF on 304 endpoints (open), as S22; S21 -193.5, -196.5 and -193.3 ps | S23 |
-| Top setup at SS, routed | WNS at least 0 | -351.9 ps, 12 endpoints, 1.453 ns in all (open): a hold delay cell on a spine wire into slice 3, and scan paths timed at the functional period; T12 -485.8 ps on 103 | T13 |
-| Top hold at SS, TT and FF, routed | WNS at least 0 | met at SS, -8.2 ps at TT on 20, -12.4 ps at FF on 77 endpoints (open); T12 -7.5, -18.5 and -31.3 ps | T13 |
+| Top setup at SS, routed | WNS at least 0 | -622.1 ps, 8 endpoints, 1.316 ns in all, the worst through a row 1 station gate that drives 90.7 fF of spine wire into slice 3; outputs scan_out[0] and [1] -199.6 ps (open); T13 -351.9 ps on 12 | T15 |
+| Top hold at SS, TT and FF, routed | WNS at least 0 | met at SS and TT, -8.4 ps at FF on 152 endpoints, the core link inputs into north 0 (open); T13 -8.2 ps at TT, -12.4 ps at FF | T15 |
 | North-station and L2-port clock arrival | within 30 ps of their mean | -30.5 to +37.2 ps (slow, over), -22.2 to +21.7 ps (fast), routed top with its own extraction (`make top-clock-report`); sign-off's port skew passes; T12 -28.0 to +25.3 and -25.9 to +24.9 ps | T13 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
 | Die, channels between rows | at most 10 um | 230.36 x 654.48 um (150,769 um2), 2.70 um channels | C2, T13 |
 | Slice routing | no marker | 4 markers after 33 detailed route passes, none a short (open); S21 11 with 2 shorts | S22, S23 |
 | Slice static IR drop | 0.5% | VDD 2.53%, VSS 7.79% with straps over every macro, worst at the north macros (open; the limit's macro power misstates the requirements) | S23 |
 | Slice DRC and LVS | as the limits say | DRC 2 markers of M4 spacing at one place (open), on the 36 of 150 windows that the command samples; LVS clean | S22, S23 |
-| Top routing | no marker | 245 markers and 32 shorts after 10 detailed route passes, 204 markers at the top of row 1's spine, none at the north end (open); T12 3,222 | T13 |
-| Top DRC and LVS | as the limits say | DRC 51,735 markers in 8 rules in the spine, on the 317 of 1,584 windows that the command samples (open); LVS 25 shorts (open); T12 19 rules, 109 shorts | T13 |
-| Top static IR drop | 2% | VDD passes, VSS 2.0036% at slice 5 (open), with M8 straps every 10.8 um; T12 VDD 6.76%, VSS 2.80% | T13 |
+| Top routing | no marker | 94 markers and 24 shorts after 10 detailed route passes, at the top of row 1's spine (x 103 to 106, y 462 to 468 um) and at row 0's station (x 111 to 116, y 604 to 613 um), where the slices' pins enter (open); T13 245 and 32 | T15 |
+| Top DRC and LVS | as the limits say | DRC 51,723 markers in 8 rules in the spine, on the 317 of 1,584 windows that the command samples (open); LVS 13 shorts (open); T13 51,735 and 25 | T15 |
+| Top static IR drop | 2% | VDD passes, VSS 2.0036% at slice 5 (open), with M8 straps every 10.8 um; T12 VDD 6.76%, VSS 2.80% | T13, T15 |
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -542.2 ps at SS, hold -79.6 ps at FF; shift: setup +1,187.4 ps, hold -79.6 ps; budgets exceeded in all eight contexts, 3 to 42 ports a slice at SS (open); T12 with S22: -678.6 and -79.9 ps | `make flat-timing` on T13 with S23 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
@@ -105,41 +121,41 @@ slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
   analysis takes each fakeram at its view's own 2.28 mW plus the limits'
   figure, so a tag way counts 2.9 mW where the statement of work takes
   0.6 mW.
-- Top routing (run T13): row 0's region now ends 21.6 um below the
-  slices' north edge, and the north end, where T12 left 2,673 of its
-  3,222 markers, routes clean. The route ends after ten passes with 245
-  markers and 32 shorts, 204 of the markers in one 20 um box at the top
-  of row 1's spine, where row 1's station ends nearest the north beside the spine's wire
-  repeaters (398 um2 of cells in the spine's 620 um2 there after
-  placement, 64 %, as in T12; the stagger of T13 did not thin that
-  bin); lvs finds 25 shorts and drc 51,735 markers there. The row stations' ends and their repeaters need more
-  spine than they get.
-- Top timing (T13 sign-off): setup -351.9 ps at SS on 12 endpoints, the
-  worst a hold delay cell that drives 59 fF of spine wire into slice 3,
-  most others scan paths that the functional mode times at 1.25 ns
-  (lockup latch to the north stations' SI pins, about 640 um of wire);
-  hold -12.4 ps at FF on 77 endpoints; output setup at scan_out[1].
-  Nothing resizes or buffers after global route, and the threshold
-  swaps on the routed top (`make top-vt`) took its own extraction from
-  -799.6 to -351.9 ps with 20 swaps. The scan paths into SI within
-  each clock are now false for setup in the functional mode and the
-  flow (constraints/lsic_top_scan.sdc): SE is 0 there, and an SDFH's
-  next state then does not depend on SI, which `make scan-si-proof`
-  checks on the final netlists (45,414 scan flip-flops of T13 and its
-  slices; `make test-scan-si-proof` fails in shift mode, as it must).
-  On T13's database, sign-off's slack then reads -351.9 ps on 3
-  endpoints, and its sdc, exceptions and constrained checks pass. Run
-  T14 (runs/top_t14_scan.rst) rebuilt the top with them to global
-  route, where the repair ended at -145.2 ps on 4 endpoints (T13 -774.8
-  ps after repair), and stopped there: a second design-rule repair
-  after the hold repair, aimed at the delay cell, ended in an error of
-  the router's incremental mode (GRT-0228) and is taken out again. The
-  top has no routed database with these constraints yet.
-- Top clocks: the port registers spread -30.5 to +37.2 ps about their
-  mean at the slow corner (routed, own extraction; sign-off's port skew
-  passes), clock slew 115.2 ps at TT on 50 pins of row 1's tap trees;
-  clk_axi within 15.3 ps of the south band (T12: 36.6 ps early).
-- Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13).
+- Top routing (run T15): 94 markers and 24 shorts after ten passes
+  (T13: 245 and 32), in two places: the top of row 1's spine and row
+  0's station beside slices 0 and 1. Both are where the slices' pins
+  enter: 474 of a slice's 509 signal pins lie on the 47 um of its spine
+  edge above the bank row and none beside the banks, whose M1 to M4
+  blockage reaches the edge, so each row station packs beside that band
+  with the spine's repeaters (T13: 60 to 75 % of the spine's 10 um bins
+  there, the stations' middles under 7 %). The top's placement settings
+  cannot spread what the slice's pins gather; the slice's pin plan
+  needs pins along the whole edge, on a layer that crosses the banks,
+  and a new slice run. lvs finds 13 shorts (T13: 25), and drc 51,723 markers in 8 rules
+  on the 317 windows that it samples, most in the spine (T13: 51,735).
+- Top timing (run T15): setup -622.1 ps at SS on 8 endpoints, the worst
+  from u_row1/req_addr[77] through a station gate (u_row1/_1047_) that
+  drives 90.7 fF of spine wire at 1.49 ns of slew into slice 3's
+  core_req_addr[37]; the repair at global route read that net lighter.
+  Output setup -199.6 ps at scan_out[0] and [1]: each chain ends in its
+  slice's last chain, and on T13 the slice's clock (773.6 ps), its clock
+  to scan_out[3] (742.8 ps) and 329 ps of spine wire to the south edge
+  meet an output budget of 650 ps; a register in the south band at each
+  chain's end would take the slice's output delay off the port. Hold
+  -8.4 ps at FF on 152 endpoints, the core link inputs into north 0.
+  The setup false paths into SI within each clock
+  (constraints/lsic_top_scan.sdc, proved by `make scan-si-proof`) took
+  the scan paths out (T13: most of its 12 failing endpoints). The
+  repair stage on the routed top (`make top-eco`, runs E6 and T16)
+  takes setup to -198.6 ps and hold to +5.1 ps before its route; its
+  global route of the whole repaired top ended with 63 overflows (run
+  T16), and the stage stays outside the chain until a routed result of
+  it passes.
+- Top clocks: sign-off's clocks check passes on T15 (clock slew and
+  port skew). The project's clock report last ran on T13: the port
+  registers spread -30.5 to +37.2 ps about their mean at the slow
+  corner (routed, own extraction), over the 30 ps of the target.
+- Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13, T15).
 - Flat timing (`make flat-timing`, T13 with S23 slices): func setup
   -542.2 ps at the slow corner (row 1's req_valid[1] into slice 3, the
   path of the top's worst setup), hold -79.6 ps at the fast one; the slice port budgets are exceeded in all eight
@@ -179,6 +195,7 @@ netlist, whose slice views then come from the placed slice
 | `make slice-eco` | slew, setup and hold repair on the routed slice and a new global and detailed route of the whole slice, into 5_4_hold_eco.odb, outside the chain to GDS |
 | `make slice-ir-sources` | writes signoff/lsic_slice.power.toml, the slice's feed points at the top's via stacks |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-vt`, `top-final` | slice views, top synthesis to GDS, detailed route ten passes at eight threads, threshold swaps for setup on extracted parasitics as in the slice (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
+| `make top-eco` | repair of slew, capacitance, setup and hold on the routed top's own extraction after the threshold swaps, the whole top routed again, into 5_5_route_eco.odb; outside the chain to GDS (runs E6, T16) |
 | `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session, on the finished top's own extraction once it exists |
 | `make reset-x-check` | four-state reset simulation of both levels |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
