@@ -106,7 +106,7 @@ slice_grt_key   := $(call content_key,$(SLICE_GRT_INPUTS),$(slice_cts_key))
 slice_route_key := $(call content_key,/dev/null,route $(SLICE_DRT_END) $(slice_grt_key))
 slice_vt_key    := $(call content_key,flow/common/vt_eco.tcl flow/common/vt_apply.tcl,$(slice_route_key))
 slice_final_key := $(call content_key,/dev/null,final $(slice_vt_key))
-slice_eco_key   := $(call content_key,flow/common/hold_eco.tcl,eco $(SLICE_DRT_END) $(slice_route_key))
+slice_eco_key   := $(call content_key,flow/common/hold_eco.tcl flow/common/eco_steps.tcl,eco $(SLICE_DRT_END) $(slice_route_key))
 
 .PHONY: slice-cts slice-grt slice-route slice-vt slice-eco slice-final
 slice-cts:   $(SLICE_STAMPS)/cts-$(slice_cts_key)

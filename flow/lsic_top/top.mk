@@ -74,7 +74,7 @@ top_cts_key       := $(call content_key,$(TOP_CTS_INPUTS),$(top_place_key))
 top_grt_key       := $(call content_key,$(TOP_GRT_INPUTS),$(top_cts_key))
 top_route_key     := $(call content_key,/dev/null,route $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_grt_key))
 top_vt_key        := $(call content_key,flow/common/vt_eco.tcl flow/common/vt_apply.tcl,$(top_route_key))
-top_eco_key       := $(call content_key,flow/lsic_top/route_eco.tcl flow/lsic_top/new_cells.tcl constraints/lsic_top_scan.sdc,eco $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_vt_key))
+top_eco_key       := $(call content_key,flow/lsic_top/route_eco.tcl flow/common/eco_steps.tcl flow/lsic_top/new_cells.tcl constraints/lsic_top_scan.sdc,eco $(TOP_DRT_END) $(TOP_DRT_THREADS) $(top_vt_key))
 top_final_key     := $(call content_key,/dev/null,final $(top_vt_key))
 
 # ===================================================================
