@@ -121,7 +121,11 @@ The table below lists the first review's findings.
        clocks check: port skew of clk_core 45.8, 24.8 and 28.6 ps at SS,
        TT and FF against 62.5 ps, pass; ``make clock-skew`` on T13's
        sign-off netlist: 37.4 ps at the slow corner (fails against 30)
-       and 22.2 ps at the fast one (open)
+       and 22.2 ps at the fast one; in run T15 (T14's tree stage, routed),
+       the whole sign-off run's clocks check passes, and ``make
+       clock-skew`` on its sign-off netlist: 42.9 ps at the slow corner
+       and 33.0 ps at the fast one (fails), the L2 port's registers 43.6
+       ps before the north stations' at the slow corner (open)
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

@@ -54,6 +54,35 @@ FAIL, items as follows.
 - die_area_um2 150,768.6; 203,909 cells at all levels; wire 1,184,249
   um.
 
+Flat timing on T15 (``make flat-timing SIGNOFF_OUT=... FLAT_BUILD=...``,
+pointed at the T15 sign-off run's netlist and parasitics and at S23's):
+
+=======  =======  ==========  ==========  =====================================
+Mode     Corner   Setup WNS   Hold WNS    Slice ports over budget (per slice)
+=======  =======  ==========  ==========  =====================================
+func     slow     -1,072.8    -37.5       3 to 42
+func     fast     -58.1       -79.9       17 to 130
+shift    slow     +1,189.0    -37.5       3 to 42
+shift    fast     +1,218.8    -79.9       17 to 130
+=======  =======  ==========  ==========  =====================================
+
+The flat worst is sign-off's worst path continued into slice 3's
+request_addr[37]; the slices' own worst hold is S23's (-82.3 ps at the
+fast corner, slice alone).
+
+``make clock-skew`` on the same netlists (functional mode): the port
+registers (north stations and L2 port, 1,879) lie up to 42.9 ps from
+their mean at the slow corner and 33.0 ps at the fast one, over the 30
+ps of the target, so the report fails; the north stations spread 24.6
+and 24.2 ps, the L2 port 19.9 and 28.5 ps, and the L2 port's mean lies
+43.6 ps (slow) and 29.2 ps (fast) before the north stations'. clk_axi's
+113 registers spread 3.7 ps. T13: 37.4 and 22.2 ps.
+
+``scan_shift.py`` (the commands of ``make scan-check-top-final``, on
+netlists written from T15's and S23's final databases): 8 chains of
+5,675 to 5,678 flip-flops and 7 lockup latches each, all 45,414 scan
+flip-flops on the chains, every chain shifts exactly its length: PASS.
+
 The routing markers now stand in two places: x 103 to 106, y 462 to 468
 um, at the top of row 1's spine, and x 111 to 116, y 604 to 613 um, at
 row 0's station beside slices 0 and 1. Both are where the slices' pins
@@ -139,6 +168,6 @@ with fewer new cells in the two crowded places of the spine.
 Not run
 -------
 
-Flat timing and the project's clock report on T16, and sign-off on any
-repaired database: none exists. The project's clock report
-(``make top-clock-report``) was not run on T15.
+Flat timing, the skew report and sign-off on any repaired database:
+none exists. ``make top-clock-report`` (the flow's own extraction) and
+the broken-chain scan test were not run on T15.

@@ -76,7 +76,7 @@ from T14's tree stage.
 | Slice hold at SS, TT and FF, routed | WNS at least 0 | -44.7 ps at SS, -68.8 ps at TT, -82.3 ps at FF on 304 endpoints (open), as S22; S21 -193.5, -196.5 and -193.3 ps | S23 |
 | Top setup at SS, routed | WNS at least 0 | -622.1 ps, 8 endpoints, 1.316 ns in all, the worst through a row 1 station gate that drives 90.7 fF of spine wire into slice 3; outputs scan_out[0] and [1] -199.6 ps (open); T13 -351.9 ps on 12 | T15 |
 | Top hold at SS, TT and FF, routed | WNS at least 0 | met at SS and TT, -8.4 ps at FF on 152 endpoints, the core link inputs into north 0 (open); T13 -8.2 ps at TT, -12.4 ps at FF | T15 |
-| North-station and L2-port clock arrival | within 30 ps of their mean | -30.5 to +37.2 ps (slow, over), -22.2 to +21.7 ps (fast), routed top with its own extraction (`make top-clock-report`); sign-off's port skew passes; T12 -28.0 to +25.3 and -25.9 to +24.9 ps | T13 |
+| North-station and L2-port clock arrival | within 30 ps of their mean | up to 42.9 ps from the port registers' mean at SS and 33.0 ps at FF (over): the L2-port registers' mean lies 43.6 ps (SS) and 29.2 ps (FF) before the north stations'; sign-off's port skew passes (`make clock-skew` on T15's sign-off netlist and parasitics); T13 37.4 and 22.2 ps | T15 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
 | Die, channels between rows | at most 10 um | 230.36 x 654.48 um (150,769 um2), 2.70 um channels | C2, T13 |
 | Slice routing | no marker | 4 markers after 33 detailed route passes, none a short (open); S21 11 with 2 shorts | S22, S23 |
@@ -85,17 +85,17 @@ from T14's tree stage.
 | Top routing | no marker | 94 markers and 24 shorts after 10 detailed route passes, at the top of row 1's spine (x 103 to 106, y 462 to 468 um) and at row 0's station (x 111 to 116, y 604 to 613 um), where the slices' pins enter (open); T13 245 and 32 | T15 |
 | Top DRC and LVS | as the limits say | DRC 51,723 markers in 8 rules in the spine, on the 317 of 1,584 windows that the command samples (open); LVS 13 shorts (open); T13 51,735 and 25 | T15 |
 | Top static IR drop | 2% | VDD passes, VSS 2.0036% at slice 5 (open), with M8 straps every 10.8 um; T12 VDD 6.76%, VSS 2.80% | T13, T15 |
-| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -542.2 ps at SS, hold -79.6 ps at FF; shift: setup +1,187.4 ps, hold -79.6 ps; budgets exceeded in all eight contexts, 3 to 42 ports a slice at SS (open); T12 with S22: -678.6 and -79.9 ps | `make flat-timing` on T13 with S23 slices |
+| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -1,072.8 ps at SS (the station gate's path of the top's worst setup, into slice 3's request_addr[37]), -58.1 ps at FF; hold -37.5 ps at SS, -79.9 ps at FF; shift: setup +1,189.0 ps, hold -79.9 ps; budgets exceeded in all eight contexts, 3 to 42 ports a slice at SS, 17 to 130 at FF (open); T13 with S23: func -542.2 and -79.6 ps | `make flat-timing` on T15 with S23 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
-| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.7% (3,608 of 33,867 cells in its final database, fill and taps aside); with eight S23 slices 9.9% | S23, T13 |
+| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.6% (3,535 of 33,420 cells in its final database, fill and taps aside; T13 10.7%); with eight S23 slices 9.9% | S23, T15 |
 | Slice size | about 24,000 cells | 25,427 cells after synthesis | S10, S13 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
-| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,678 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T13 with S23; T12 with S22 too), and the broken-chain copy fails on chain 5 alone (T13) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
-| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 37.4 ps (SS, over 30: the report fails) and 22.2 ps (FF) of their mean, clk_core registers spread 186.7 ps (SS), clk_axi 2.9 ps; T12 28.2 and 26.1 ps | `make clock-skew` on S23's and T13's sign-off netlists |
+| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,678 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T15 and T13 with S23; T12 with S22 too), and the broken-chain copy fails on chain 5 alone (T13) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
+| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 42.9 ps (SS) and 33.0 ps (FF) of their mean (over 30: the report fails), clk_core registers spread 87.4 ps (SS), clk_axi 3.7 ps, the slices' registers 977.7 to 1,175.8 ps at SS; T13 37.4 and 22.2 ps | `make clock-skew` on S23's and T15's sign-off netlists |
 
 ## Open items
 
@@ -152,15 +152,19 @@ from T14's tree stage.
   T16), and the stage stays outside the chain until a routed result of
   it passes.
 - Top clocks: sign-off's clocks check passes on T15 (clock slew and
-  port skew). The project's clock report last ran on T13: the port
-  registers spread -30.5 to +37.2 ps about their mean at the slow
-  corner (routed, own extraction), over the 30 ps of the target.
+  port skew), but the project's skew report (`make clock-skew`) finds
+  the port registers up to 42.9 ps from their mean at the slow corner
+  and 33.0 ps at the fast one, over the 30 ps of the target (review
+  finding R10): the L2-port registers' mean lies 43.6 ps before the
+  north stations' at the slow corner (T13: 37.4 and 22.2 ps).
 - Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13, T15).
-- Flat timing (`make flat-timing`, T13 with S23 slices): func setup
-  -542.2 ps at the slow corner (row 1's req_valid[1] into slice 3, the
-  path of the top's worst setup), hold -79.6 ps at the fast one; the slice port budgets are exceeded in all eight
-  contexts (3 to 42 ports a slice at the slow corner, 10 to 74 at the
-  fast one, where input hold margins reach -61.1 ps at slice 3).
+- Flat timing (`make flat-timing` on T15's and S23's sign-off netlists
+  and parasitics): func setup -1,072.8 ps at the slow corner, the path
+  of the top's worst setup through the station gate into slice 3's
+  request_addr[37] (T13: -542.2 ps), -58.1 ps at the fast one; hold
+  -37.5 ps at the slow corner and -79.9 ps at the fast one; the slice
+  port budgets are exceeded in all eight contexts (3 to 42 ports a
+  slice at the slow corner, 17 to 130 at the fast one).
 - `make signoff` has not been run whole: the slice to GDS, the top to
   GDS, both sign-off runs and the own checks take about five hours on
   this machine, and their steps were run one by one (runs S23, T13).
