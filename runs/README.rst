@@ -67,6 +67,7 @@ T15     top    GDS             -622.1    -1,316       -8    0         94     230
 E6      top    ECO, not kept   -1,678.9  -33,990      -839  -         18     230.4 x 654.5     top_t15_eco.rst
 C15     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T16     top    ECO, failed     -198.6    -493         +5    63        -      230.4 x 654.5     top_t15_eco.rst
+C16     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -148,4 +149,6 @@ nine of nine steps passed in 17.7 minutes, beside other runs. T16 is
 the repair stage of commit 357541a on T15's routed database; its WNS,
 TNS (over the failing endpoints) and hold are the session's own after
 repair and before any route, its overflow that of the global route of
-the whole repaired top after 30 rounds, where it stopped.
+the whole repaired top after 30 rounds, where it stopped. C16 is CI on
+a clean clone of commit 7d7d6a8: nine of nine steps passed in 18.5
+minutes.

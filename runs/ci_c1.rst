@@ -283,3 +283,7 @@ run, a sign-off run and a scan simulation. All nine steps passed in
    --- top-synth passed in 90 s
    --- top-early passed in 40 s
    ci: 9 passed, 0 failed
+
+Run C16 ran ``.ci/run`` on a clean clone of commit 7d7d6a8 (the repair
+stages' shared steps) with an empty home folder, beside the flat timing
+and skew runs. All nine steps passed in 18.5 minutes.

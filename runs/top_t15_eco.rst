@@ -83,6 +83,11 @@ netlists written from T15's and S23's final databases): 8 chains of
 5,675 to 5,678 flip-flops and 7 lockup latches each, all 45,414 scan
 flip-flops on the chains, every chain shifts exactly its length: PASS.
 
+``make scan-si-proof`` on T15's and S23's sign-off netlists: 12 SDFH
+cells, next state independent of SI when SE is 0; SE the constant 0 on
+all 45,414 SDFH instances: PASS. ``make flat-buses`` on the same
+netlists: doc/bus_plan.rst, Slack.
+
 The routing markers now stand in two places: x 103 to 106, y 462 to 468
 um, at the top of row 1's spine, and x 111 to 116, y 604 to 613 um, at
 row 0's station beside slices 0 and 1. Both are where the slices' pins
