@@ -138,9 +138,9 @@ endpoints, hold the repair's last WNS), and the run stopped there with
 an error of the incremental global route. C13 is CI on a clean clone of
 commit 719d5bd: nine of nine steps passed; C14 on commit 8f12bcf, nine of nine in 15.8 minutes.
 T15 is the top from T14's tree stage through GDS with the flow of
-commit e3665b6; its figures are from a whole sign-off run on a
-configuration copy that points at its results (hold at FF, DRC column:
-the sign-off routing markers), not recorded in runs/signoff.csv. E6 is
+commit e3665b6; its figures are from its whole sign-off runs (hold at
+FF, DRC column: the sign-off routing markers), recorded in
+runs/signoff.csv. E6 is
 the first repair stage on T15's routed database; its figures are the
 session's own after its route along congested incremental guides
 (TNS over all failing endpoints, markers after pass 10), and its

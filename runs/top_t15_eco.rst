@@ -24,15 +24,21 @@ detailed route: run time, markers after 10 passes   -, 245                 35.4 
 threshold swaps                                     20                     58, and 8 delay cells
 ==================================================  =====================  =====================
 
-Sign-off on T15's final database (``signoff run`` with a configuration
-copy that points at T15's results, four jobs, not recorded): SIGNOFF
-FAIL, items as follows.
+Sign-off on T15's final database, twice with the same figures: first
+through a configuration copy that points at T15's results (four jobs),
+then with signoff/lsic_top.toml on the same results (``signoff run
+signoff/lsic_top.toml -j 12 --record``, recorded in runs/signoff.csv).
+The recorded run's verdict is SIGNOFF FAIL with 19 checks passed: every
+failing item is open in signoff/pending, and the clocks check failed
+only on the pending row for the clock slew that T13 missed and T15 no
+longer does, which is removed since. Items as follows.
 
-- Passed (20): lock, design, bench, coverage, mutants, gatesim, size,
-  structure, crossings, placement, macros, grid, power, corners,
-  parasitics, clocks (clock slew and port skew, T13: clock slew 115.2
-  ps), sdc, constrained, exceptions, goals; levels open (the slice's
-  run is OPEN).
+- Passed (19 in the recorded run): lock, design, bench, coverage,
+  mutants, gatesim, size, structure, crossings, placement, macros,
+  grid, power, corners, parasitics, sdc, constrained, exceptions,
+  goals; clocks passes all its measured items (clock slew and port
+  skew; T13: clock slew 115.2 ps) and failed only on the stale pending
+  row; levels open (the slice's run is OPEN).
 - slack: setup -622.1 ps at SS on 8 endpoints (1.316 ns in all), the
   worst from u_row1/req_addr[77] through u_row1/_1047_, which drives
   90.7 fF of spine wire at 1.49 ns of slew into slice 3's

@@ -29,10 +29,12 @@ signoff/pending with its figure and cause.
   one and gatesim passes on it (records runs/slice_s13_route.rst and
   runs/slice_s19_swaps.rst).
 - Top (run T15, from T14's tree stage with the setup false paths into
-  SI, on S23's views and streamed with S23's GDS; whole sign-off run on
-  a configuration copy that points at T15's results, not recorded):
-  SIGNOFF FAIL with routing, slack, electrical, ir, drc, lvs, equiv and
-  rtl failing (runs/top_t15_eco.rst). The detailed route ends after ten
+  SI, on S23's views and streamed with S23's GDS; whole sign-off run
+  recorded in runs/signoff.csv): SIGNOFF FAIL, 19 checks passed, with
+  routing, slack, electrical, ir, drc, lvs, equiv and rtl open in
+  signoff/pending; the one failed item was the pending row for the
+  clock slew that T15 no longer misses, removed after the run
+  (runs/top_t15_eco.rst). The detailed route ends after ten
   passes with 94 markers and 24 shorts (T13: 245 and 32), at the top of
   row 1's spine and at row 0's station, beside the slices' pins. Setup
   misses by 622.1 ps at SS on 8 endpoints, the worst through one
@@ -42,7 +44,7 @@ signoff/pending with its figure and cause.
   clock slew 115.2 ps); VSS drop reads 2.0036 % against 2 %. equiv and
   rtl fail only on the eight slice scan inputs that the top's scan
   stitching rewires, which the command cannot take as inserted (`tool:`
-  rows). T13 stays the last recorded run (runs/signoff.csv).
+  rows).
 - A repair stage on the routed top (`make top-eco`, route_eco.tcl)
   repairs on its own extraction and routes the top again; on T15 its
   repair took setup from -622.1 to -198.6 ps and hold from -8.2 to +5.1
@@ -65,10 +67,11 @@ of the slice (`signoff run signoff/lsic_slice.toml -j 8 --record`) and top
 figures marked T13 from the top's (`signoff run signoff/lsic_top.toml -j 8
 --record`), both recorded in runs/signoff.csv; S21 and S13 are earlier
 slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
-97b8a61). Top figures marked T15 come from a whole sign-off run (`signoff
-run` on a copy of signoff/lsic_top.toml that points at T15's results, four
-jobs), which is not recorded: T15 is the flow of commit e3665b6, taken
-from T14's tree stage.
+97b8a61). Top figures marked T15 come from the top's whole sign-off run
+on T15 (`signoff run signoff/lsic_top.toml -j 12 --record`, recorded in
+runs/signoff.csv); T15 is the flow of commit e3665b6, taken from T14's
+tree stage, and the figures equal those of a first whole run of T15
+through a configuration copy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
