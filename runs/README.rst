@@ -68,6 +68,7 @@ E6      top    ECO, not kept   -1,678.9  -33,990      -839  -         18     230
 C15     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T16     top    ECO, failed     -198.6    -493         +5    63        -      230.4 x 654.5     top_t15_eco.rst
 C16     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C17     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -151,4 +152,4 @@ TNS (over the failing endpoints) and hold are the session's own after
 repair and before any route, its overflow that of the global route of
 the whole repaired top after 30 rounds, where it stopped. C16 is CI on
 a clean clone of commit 7d7d6a8: nine of nine steps passed in 18.5
-minutes.
+minutes; C17 on commit 7ac1262, nine of nine in 18.1 minutes.

@@ -287,3 +287,7 @@ run, a sign-off run and a scan simulation. All nine steps passed in
 Run C16 ran ``.ci/run`` on a clean clone of commit 7d7d6a8 (the repair
 stages' shared steps) with an empty home folder, beside the flat timing
 and skew runs. All nine steps passed in 18.5 minutes.
+
+Run C17 ran ``.ci/run`` on a clean clone of commit 7ac1262 (T15's
+recorded sign-off) with an empty home folder, alone on the machine. All
+nine steps passed in 18.1 minutes.
