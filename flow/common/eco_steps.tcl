@@ -64,9 +64,9 @@ proc eco_legalize {label before args} {
 }
 
 # Removes every signal wire and routes the whole block again, globally
-# with the global route stage's settings and then in detail, then
-# fills and connects the supplies.
-proc eco_route_all {label drc_report} {
+# with the global route stage's settings and any further arguments,
+# then in detail, then fills and connects the supplies.
+proc eco_route_all {label drc_report args} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -76,7 +76,7 @@ proc eco_route_all {label drc_report} {
     }
     puts "$label: wiring of $destroyed nets removed"
     source $::env(ECO_LAYERS_TCL)
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$args
     detailed_route -output_drc $drc_report \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
     filler_placement $::env(FILL_CELLS)

@@ -238,11 +238,16 @@ proc pad_scenes {group scenes} {
 }
 
 # Arrival that a group is padded to. clk_axi's goal lies ::axi_bias ps
-# after the south band's (zero unless a stage sets it).
+# after the south band's, and the L2 port's ::l2_bias ps after the
+# target (both zero unless a stage sets them).
 set ::axi_bias 0.0
+set ::l2_bias  0.0
 proc pad_goal {group scene arrivals target} {
     if {$group eq "axi"} {
         return [expr {[lindex [dict get $arrivals south $scene] 0] + $::axi_bias}]
+    }
+    if {$group in {l2 l2_gate}} {
+        return [expr {$target + $::l2_bias}]
     }
     if {[string match slices* $group]} {
         return [expr {$target + [slice_skew $scene]}]

@@ -13,6 +13,9 @@ export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_R
 export TOP_TAP_BUFFER       = BUFx8_ASAP7_75t_R
 export TOP_TRUNK_STEP       = 60
 export TOP_LOCKUP_LATCH     = DLLx2_ASAP7_75t_R
+# Drives scan_out[k] from the chain's last flip-flop (the port's load is
+# 4 fF)
+export TOP_SCAN_OUT_BUFFER  = BUFx4_ASAP7_75t_R
 export TOP_LEGALIZE_ARGS    = $(DETAIL_PLACEMENT_ARGS)
 export PRE_CTS_TCL          = $(TOP_FLOW)/pre_cts.tcl
 

@@ -59,6 +59,15 @@ write_groups $report "Before padding, global route parasitics" $arrivals
 # its registers 36.6 ps (slow) and 33.8 ps (fast) before the south
 # band's once routed. Its goal here lies TOP_AXI_ROUTE_BIAS later.
 set ::axi_bias $::env(TOP_AXI_ROUTE_BIAS)
+#
+# The same extraction reads the trunk's far end slower still: in run
+# T15, padded here to within 7 ps of the north stations, the L2 port's
+# registers (in the south band) reached their clock 43.6 ps (slow) and
+# 29.2 ps (fast) before the north stations' at sign-off, over the 30 ps
+# about their mean that the port registers allow. The L2 port's goal
+# here lies TOP_L2_ROUTE_BIAS later; its pads take about half that at
+# the fast corner.
+set ::l2_bias $::env(TOP_L2_ROUTE_BIAS)
 set corners $::env(TOP_PAD_CORNERS)
 set target  [dict create]
 foreach corner $::env(CORNERS) {

@@ -11,11 +11,11 @@ source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # The flow's SDC holds scan_en at 0, which hides its 6,000 loads from
 # the resizer's slew, capacitance and fanout repair, and the new chain
-# runs between the south band, the north stations and the rows are
-# unbuffered. The constant is lifted for one repair of both. A chain
-# run after a lockup latch has half a cycle, and the wires from the
-# slices to the scan_out pins are over 500 um long, so long wires are
-# repeated too.
+# runs between the slices, the rows, the north stations and the south
+# band are unbuffered. The constant is lifted for one repair of both.
+# A chain run after a lockup latch has half a cycle, and the runs from
+# the north stations to the south band are hundreds of um long, so long
+# wires are repeated too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose -max_wire_length $::env(TOP_SCAN_WIRE_LENGTH)

@@ -15,3 +15,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # clk_axi's padding goal on global route lies this many ps after the
 # south band's clk_core registers (post_grt.tcl)
 export TOP_AXI_ROUTE_BIAS = 30
+
+# The L2 port's padding goal on global route lies this many ps after
+# the target of the other clk_core groups (post_grt.tcl)
+export TOP_L2_ROUTE_BIAS = 40

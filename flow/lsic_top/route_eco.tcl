@@ -81,10 +81,13 @@ eco_legalize "Route ECO" $before {*}$::env(DETAIL_PLACEMENT_ARGS)
 # them), with setup at -1,678.9 ps and hold at -838.8 ps after the route
 # (run E6). So every wire goes and the whole top is routed again, as
 # hold_eco.tcl does for the slice. In run T16 that global route ended
-# after its 30 rounds with 63 overflows (GRT-0116), and the stage stops
-# there.
+# after its 30 rounds with 63 overflows (GRT-0116) and stopped the
+# stage, so the last overflows are left to the detailed router, as the
+# global route stage's own incremental rounds leave them
+# (post_grt.tcl).
 global_route -end_incremental -allow_congestion -congestion_iterations 1
-eco_route_all "Route ECO" $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt
+eco_route_all "Route ECO" $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
 # ===================================================================
 # Slack after the ECO

@@ -2,11 +2,19 @@
 # scan_stitch.tcl  Top scan chains by slice, with lockup latches
 # -------------------------------------------------------------------
 
-# Chain k runs from scan_in[k] through an eighth of each south band
-# clock branch, north station k and the half of row station k/2 beside
-# slice k, then into slice k's first chain. The RTL strings the
-# slice's four chains to scan_out[k]. Run after clock_trunk.tcl, since
-# the branches are told apart by their clock tap.
+# Chain k runs from scan_in[k] through an eighth of clk_axi's branch
+# and of the south band, then through slice k's four chains, as the RTL
+# strings them, then out of the slice through the half of row station
+# k/2 beside it, north station k and an eighth of the L2 port's two
+# branches in the south band, whose last flip-flop drives scan_out[k]
+# through a buffer. Both ends of the chain thus lie in the south band,
+# beside the scan pins. In run T15 the chains ended in the slice, whose
+# clock, clock to scan_out[3] and spine wire to the south edge missed
+# scan_out[k]'s output budget by 199.6 ps; a chain that started in the
+# slice missed scan_in[k]'s input budget by about 105 ps on the first
+# global route of run T17 (about 600 um of spine from the south edge to
+# slice 0). Run after clock_trunk.tcl, since the branches are told
+# apart by their clock tap.
 
 set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
@@ -96,6 +104,12 @@ proc serpentine {items} {
 # A lockup latch after a flip-flop, on its clock net and open while that
 # clock is low, so that the next branch samples the old value.
 proc add_lockup {chain flop net} {
+    set box [$flop getBBox]
+    return [add_lockup_at $chain [[$flop findITerm CLK] getNet] [$box xMin] [$box yMin] $net]
+}
+
+# The same on a given clock net and at a given place, in database units
+proc add_lockup_at {chain clock x y net} {
     set block [ord::get_db_block]
     set index 0
     while {[$block findInst scan_lockup_${chain}_$index] ne "NULL"} {
@@ -103,10 +117,9 @@ proc add_lockup {chain flop net} {
     }
     set name  scan_lockup_${chain}_$index
     set latch [odb::dbInst_create $block $::scan_lockup_master $name]
-    set box   [$flop getBBox]
-    $latch setLocation [$box xMin] [$box yMin]
+    $latch setLocation $x $y
     $latch setPlacementStatus PLACED
-    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm CLK] connect $clock
     [$latch findITerm D] connect $net
     set output [odb::dbNet_create $block ${name}_Q]
     [$latch findITerm Q] connect $output
@@ -196,19 +209,33 @@ dict for {key list} $items {
 # Chains
 # ===================================================================
 
-# Segments follow the branches from the scan_in pins in the south up
-# to the slice: clk_axi first, then the south band, the north station
-# and the row station.
-set order {axi south l2 l2_gate north row0 row0_gate row1 row1_gate row2 row2_gate row3 row3_gate}
-set report  [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set vacated {}
-set latches 0
-for {set chain 0} {$chain < $chains} {incr chain} {
+# The segments before the slice run from the scan_in pins through
+# clk_axi's branch and the south band; those after it from the row
+# station beside the slice up to the north station and down the spine
+# to the L2 port, each in the reverse of its serpentine. A lockup latch
+# stands where a chain changes clock branch, open while the clock of the
+# flip-flop before it is low, and in front of the slice, which hangs on
+# a clock tap of its own. Out of the slice, the latch stands on the
+# slice's clock net at its scan_out[3] pin: it opens on the falling edge
+# at the slice's pin, ahead of the slice's registers, whose insertion
+# delay (about 330 to 520 ps at the slow corner) follows that pin, and
+# holds their last scan output until the next falling edge, past the
+# row station's rising edge.
+set before {axi south}
+set after  {row0_gate row0 row1_gate row1 row2_gate row2 row3_gate row3 north l2_gate l2}
+set ::scan_buffer_master [[ord::get_db] findMaster $::env(TOP_SCAN_OUT_BUFFER)]
+if {$::scan_buffer_master eq "NULL"} {
+    utl::error FLW 7307 "scan stitch: no master $::env(TOP_SCAN_OUT_BUFFER)"
+}
+
+# Strings the flip-flops of the segments of one chain in the order
+# given, from the net given, and returns the last net, flip-flop and
+# counts. A flip-flop is a list: a synchronizer's pair keeps its first
+# stage ahead, also where the serpentine is reversed.
+proc string_segments {chain segments order reverse net previous} {
     set segments [lsort -command [list apply {{order a b} {
         expr {[lsearch -exact $order [lindex $a 0]] - [lsearch -exact $order [lindex $b 0]]}
-    }} $order] [dict get $share $chain]]
-
-    set net   [port_load_net "scan_in\[$chain\]"]
+    }} $order] [lsearch -all -inline -regexp $segments "^([join $order |]) "]]
     set count 0
     set text  {}
     foreach segment $segments {
@@ -216,32 +243,96 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {![llength $list]} {
             continue
         }
-        if {$count} {
+        if {$previous ne ""} {
             set net [add_lockup $chain $previous $net]
-            incr latches
+            incr ::scan_latches
         }
-        set flops [concat {*}[serpentine $list]]
-        foreach flop $flops {
+        set items [serpentine $list]
+        if {$reverse} {
+            set items [lreverse $items]
+        }
+        foreach flop [concat {*}$items] {
             set si [$flop findITerm SI]
-            lappend vacated [[$si getNet] getName]
+            lappend ::scan_vacated [[$si getNet] getName]
             $si disconnect
             $si connect $net
             set net      [[$flop findITerm QN] getNet]
             set previous $flop
             incr count
         }
-        lappend text "$branch [llength $flops]"
+        lappend text "$branch [llength [concat {*}$items]]"
+    }
+    return [list $net $previous $count [join $text ", "]]
+}
+
+set report  [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set ::scan_vacated {}
+set ::scan_latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set segments [dict get $share $chain]
+    set slice    [$block findInst u_slice$chain]
+
+    # From scan_in[k] into the slice, through a lockup latch
+    lassign [string_segments $chain $segments $before 0 [port_load_net "scan_in\[$chain\]"] ""] \
+        net previous count_before text_before
+    set net [add_lockup $chain $previous $net]
+    incr ::scan_latches
+    set slice_in [$slice findITerm {scan_in[0]}]
+    lappend ::scan_vacated [[$slice_in getNet] getName]
+    $slice_in disconnect
+    $slice_in connect $net
+
+    # The slice's last scan output leaves the port's net: a driver of
+    # the port other than the slice is a buffer of the old path, whose
+    # output net is left without loads and removed with the buffers
+    # before it.
+    set port      [$block findBTerm "scan_out\[$chain\]"]
+    set pnet      [$port getNet]
+    set driver    [$pnet getFirstOutput]
+    set slice_out [$slice findITerm {scan_out[3]}]
+    $driver disconnect
+    if {$driver eq $slice_out} {
+        set net [odb::dbNet_create $block scan_slice_out_$chain]
+        $slice_out connect $net
+    } else {
+        set loose [odb::dbNet_create $block scan_slice_old_$chain]
+        $driver connect $loose
+        lappend ::scan_vacated [$loose getName]
+        set net [$slice_out getNet]
     }
 
-    # Into the slice, which hangs on a clock tap of its own.
-    set net [add_lockup $chain $previous $net]
-    incr latches
-    set slice [[$block findInst u_slice$chain] findITerm {scan_in[0]}]
-    $slice disconnect
-    $slice connect $net
-    puts $report [format "chain %d  %4d flip-flops  %s  u_slice%d" $chain $count [join $text ", "] $chain]
-    puts [format "Scan chain %d: %d flip-flops (%s), then u_slice%d" $chain $count [join $text ", "] $chain]
+    # Out of the slice through a lockup latch on the slice's clock
+    set clock [[$slice findITerm clk_core] getNet]
+    set box   [$slice_out getBBox]
+    set net   [add_lockup_at $chain $clock [$box xMin] [$box yMin] $net]
+    incr ::scan_latches
+
+    # From the slice to scan_out[k]; the last flip-flop drives the port
+    # through a buffer at its side.
+    lassign [string_segments $chain $segments $after 1 $net ""] net previous count_after text_after
+    set buffer [odb::dbInst_create $block $::scan_buffer_master scan_out_buffer_$chain]
+    set box    [$previous getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pnet
+
+    set share_count 0
+    foreach segment $segments {
+        foreach item [lindex $segment 1] {
+            incr share_count [llength [lindex $item 0]]
+        }
+    }
+    if {$count_before + $count_after != $share_count} {
+        utl::error FLW 7308 "scan stitch: chain $chain strings [expr {$count_before + $count_after}] of its $share_count flip-flops"
+    }
+    set line [format "%d flip-flops (%s), u_slice%d, %d flip-flops (%s)" \
+        $count_before $text_before $chain $count_after $text_after]
+    puts $report "chain $chain  $line"
+    puts "Scan chain $chain: $line"
 }
+set latches $::scan_latches
+set vacated $::scan_vacated
 puts $report "lockup latches $latches"
 close $report
 puts "Scan stitch: $latches lockup latches"

@@ -2,22 +2,15 @@
 # scan_cut_chain.tcl  Placed netlist with one chain cut, a bad case
 # -------------------------------------------------------------------
 
-# The walk goes back from scan_out[CUT_CHAIN], or from the instance
-# pin CUT_FROM, over CUT_DEPTH scan flip-flops, and the SI pin reached
-# there is tied low. A top chain ends inside its slice, so the top's
-# walk starts at the slice's scan_in[0].
+# The walk goes back from scan_out[CUT_CHAIN] over CUT_DEPTH scan
+# flip-flops, and the SI pin reached there is tied low.
 read_db $::env(CUT_ODB)
 
 set block [ord::get_db_block]
 set chain $::env(CUT_CHAIN)
 set depth $::env(CUT_DEPTH)
 
-if {[info exists ::env(CUT_FROM)]} {
-    regexp {^(.*)/([^/]+)$} $::env(CUT_FROM) -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-} else {
-    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-}
+set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
 set flops 0
 while {$flops < $depth} {
     set driver NULL
