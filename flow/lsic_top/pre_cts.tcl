@@ -14,8 +14,8 @@ source $::env(TOP_FLOW)/scan_stitch.tcl
 # runs between the slices, the rows, the north stations and the south
 # band are unbuffered. The constant is lifted for one repair of both.
 # A chain run after a lockup latch has half a cycle, and the runs from
-# the north stations to the south band are hundreds of um long, so long
-# wires are repeated too.
+# the south band to the north stations and from the slices back to the
+# south band are hundreds of um long, so long wires are repeated too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose -max_wire_length $::env(TOP_SCAN_WIRE_LENGTH)

@@ -2,18 +2,19 @@
 # scan_stitch.tcl  Top scan chains by slice, with lockup latches
 # -------------------------------------------------------------------
 
-# Chain k runs from scan_in[k] through an eighth of clk_axi's branch
-# and of the south band, then through slice k's four chains, as the RTL
-# strings them, then out of the slice through the half of row station
-# k/2 beside it, north station k and an eighth of the L2 port's two
-# branches in the south band, whose last flip-flop drives scan_out[k]
-# through a buffer. Both ends of the chain thus lie in the south band,
-# beside the scan pins. In run T15 the chains ended in the slice, whose
-# clock, clock to scan_out[3] and spine wire to the south edge missed
-# scan_out[k]'s output budget by 199.6 ps; a chain that started in the
-# slice missed scan_in[k]'s input budget by about 105 ps on the first
-# global route of run T17 (about 600 um of spine from the south edge to
-# slice 0). Run after clock_trunk.tcl, since the branches are told
+# Chain k runs from scan_in[k] through an eighth of clk_axi's branch and
+# of the L2 port's two branches, north station k and the half of row
+# station k/2 beside slice k, then through the slice's four chains, as
+# the RTL strings them, and back down the spine through an eighth of the
+# south band, whose last flip-flop drives scan_out[k] through a buffer.
+# Both ends of the chain thus lie in the south band, beside the scan
+# pins. In run T15 the chains ended in the slice, whose clock, clock to
+# scan_out[3] and spine wire to the south edge missed scan_out[k]'s
+# output budget by 199.6 ps. Run T17 first started the chains in the
+# slice (scan_in[k] then missed its budget into slice 0 by about 105 ps
+# on global route), then put the south band ahead of the slice (the
+# lockup latch's half cycle and the 600 um of spine up to slice 0 missed
+# by 114.6 ps). Run after clock_trunk.tcl, since the branches are told
 # apart by their clock tap.
 
 set block  [ord::get_db_block]
@@ -104,12 +105,6 @@ proc serpentine {items} {
 # A lockup latch after a flip-flop, on its clock net and open while that
 # clock is low, so that the next branch samples the old value.
 proc add_lockup {chain flop net} {
-    set box [$flop getBBox]
-    return [add_lockup_at $chain [[$flop findITerm CLK] getNet] [$box xMin] [$box yMin] $net]
-}
-
-# The same on a given clock net and at a given place, in database units
-proc add_lockup_at {chain clock x y net} {
     set block [ord::get_db_block]
     set index 0
     while {[$block findInst scan_lockup_${chain}_$index] ne "NULL"} {
@@ -117,9 +112,10 @@ proc add_lockup_at {chain clock x y net} {
     }
     set name  scan_lockup_${chain}_$index
     set latch [odb::dbInst_create $block $::scan_lockup_master $name]
-    $latch setLocation $x $y
+    set box   [$flop getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
     $latch setPlacementStatus PLACED
-    [$latch findITerm CLK] connect $clock
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
     [$latch findITerm D] connect $net
     set output [odb::dbNet_create $block ${name}_Q]
     [$latch findITerm Q] connect $output
@@ -209,20 +205,23 @@ dict for {key list} $items {
 # Chains
 # ===================================================================
 
-# The segments before the slice run from the scan_in pins through
-# clk_axi's branch and the south band; those after it from the row
-# station beside the slice up to the north station and down the spine
-# to the L2 port, each in the reverse of its serpentine. A lockup latch
+# The segments before the slice run from the scan_in pins up the spine
+# to the row station beside the slice, as the branches stand; the south
+# band after it runs in the reverse of its serpentine. A lockup latch
 # stands where a chain changes clock branch, open while the clock of the
 # flip-flop before it is low, and in front of the slice, which hangs on
-# a clock tap of its own. Out of the slice, the latch stands on the
-# slice's clock net at its scan_out[3] pin: it opens on the falling edge
-# at the slice's pin, ahead of the slice's registers, whose insertion
-# delay (about 330 to 520 ps at the slow corner) follows that pin, and
-# holds their last scan output until the next falling edge, past the
-# row station's rising edge.
-set before {axi south}
-set after  {row0_gate row0 row1_gate row1 row2_gate row2 row3_gate row3 north l2_gate l2}
+# a clock tap of its own, beside the slice as the last row flip-flop is.
+# Out of the slice there is none: the slice is clocked TOP_SLICE_SKEW
+# (80 ps at the slow corner) after the top's registers, its registers
+# see their insertion delay after that, and its clock to scan_out[3]
+# takes about 740 ps, so the south band's first flip-flop samples the
+# slice's last scan output long before it changes. A latch there would
+# have to stand on the slice's clock pin, whose edge leads the slice's
+# registers, and its data input would keep only about 50 ps of setup
+# against that clock in the functional mode. Sign-off's hold checks
+# time the path in both modes.
+set before {axi l2 l2_gate north row0 row0_gate row1 row1_gate row2 row2_gate row3 row3_gate}
+set after  {south}
 set ::scan_buffer_master [[ord::get_db] findMaster $::env(TOP_SCAN_OUT_BUFFER)]
 if {$::scan_buffer_master eq "NULL"} {
     utl::error FLW 7307 "scan stitch: no master $::env(TOP_SCAN_OUT_BUFFER)"
@@ -300,12 +299,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend ::scan_vacated [$loose getName]
         set net [$slice_out getNet]
     }
-
-    # Out of the slice through a lockup latch on the slice's clock
-    set clock [[$slice findITerm clk_core] getNet]
-    set box   [$slice_out getBBox]
-    set net   [add_lockup_at $chain $clock [$box xMin] [$box yMin] $net]
-    incr ::scan_latches
 
     # From the slice to scan_out[k]; the last flip-flop drives the port
     # through a buffer at its side.
