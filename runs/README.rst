@@ -69,6 +69,10 @@ C15     both   CI checks       -         -            -     -         -      -  
 T16     top    ECO, failed     -198.6    -493         +5    63        -      230.4 x 654.5     top_t15_eco.rst
 C16     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 C17     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+E7      top    ECO, not kept   -463.6    -7,124       -133  63        76     230.4 x 654.5     top_t17_scan.rst
+T17a    top    global route    -105.5    -             -     0         -      230.4 x 654.5     top_t17_scan.rst
+T17b    top    global route    -114.6    -             -     0         -      230.4 x 654.5     top_t17_scan.rst
+C18     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -152,4 +156,13 @@ TNS (over the failing endpoints) and hold are the session's own after
 repair and before any route, its overflow that of the global route of
 the whole repaired top after 30 rounds, where it stopped. C16 is CI on
 a clean clone of commit 7d7d6a8: nine of nine steps passed in 18.5
-minutes; C17 on commit 7ac1262, nine of nine in 18.1 minutes.
+minutes; C17 on commit 7ac1262, nine of nine in 18.1 minutes. E7 is the
+repair stage of commit f14b0de on T15's routed database, its whole
+global route allowed to end with overflow; its figures are the
+session's own after its detailed route (TNS over the failing
+endpoints, markers after pass 10), and its database is not kept. T17a
+and T17b (commit f14b0de) are the tree and global route stages of
+chains that run from scan_in[k] straight into the slice; their WNS is
+the global route stage's setup repair where it stopped (GRT-0228). C18 is CI on a
+clean clone of commit c340e5e: nine of nine steps passed in 15.2
+minutes.

@@ -10,12 +10,11 @@
 # Both ends of the chain thus lie in the south band, beside the scan
 # pins. In run T15 the chains ended in the slice, whose clock, clock to
 # scan_out[3] and spine wire to the south edge missed scan_out[k]'s
-# output budget by 199.6 ps. Run T17 first started the chains in the
-# slice (scan_in[k] then missed its budget into slice 0 by about 105 ps
-# on global route), then put the south band ahead of the slice (the
-# lockup latch's half cycle and the 600 um of spine up to slice 0 missed
-# by 114.6 ps). Run after clock_trunk.tcl, since the branches are told
-# apart by their clock tap.
+# output budget by 199.6 ps. Chains that started in the slice, as the
+# RTL strings them, missed scan_in[k]'s input budget into slice 0 by
+# 105.5 and 114.6 ps on global route (runs T17a and T17b: the 600 um of
+# spine from the south edge to slice 0). Run after clock_trunk.tcl,
+# since the branches are told apart by their clock tap.
 
 set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]

@@ -52,9 +52,14 @@ signoff/pending with its figure and cause.
   global route that ended congested, drew short nets over 700 um and is
   not kept; run T16 removed every wire after the same repair and
   stopped in the new global route with 63 overflows after its 30 rounds
-  (GRT-0116), so no repaired top is routed. The stage stays outside the
-  chain to GDS until a run of it passes sign-off's timing and routing
-  checks.
+  (GRT-0116). Run E7 let that global route end with its 63 overflows
+  and routed the whole repaired top in detail (76 markers after ten
+  passes), but the new routes undid the repair on the stage's own
+  extraction: setup -463.6 ps, hold -133.4 ps (the north stations'
+  clock later once its tree was routed again), 295 slew misses
+  (runs/top_t17_scan.rst). No repaired top is kept, and the stage stays
+  outside the chain to GDS until a run of it passes sign-off's timing
+  and routing checks.
 
 The RTL is frozen at commit 9506f99.
 
