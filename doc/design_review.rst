@@ -125,7 +125,8 @@ The table below lists the first review's findings.
        the whole sign-off run's clocks check passes, and ``make
        clock-skew`` on its sign-off netlist: 42.9 ps at the slow corner
        and 33.0 ps at the fast one (fails), the L2 port's registers 43.6
-       ps before the north stations' at the slow corner (open)
+       ps before the north stations' at the slow corner; run T17 pads
+       the L2 port 40 ps later on global route, not yet routed (open)
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

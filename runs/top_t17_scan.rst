@@ -77,4 +77,44 @@ the functional mode.
 T17
 ---
 
-T17 figures follow once its stages end.
+T17 took T15's placement through the tree stage and global route with
+the flow of commit c340e5e (``make top-final``). Its figures so far:
+
+==================================================  ======================  ======================
+Figure                                              T15                     T17
+==================================================  ======================  ======================
+tree stage: setup WNS / hold WNS after repair       -181.1 / +14.9 ps       +12.3 / +15.7 ps
+tree stage: hold buffers                            2,503                   992
+global route: rounds, overflow, wire length         21, 0, 1,233,036 um     17, 0, 1,219,127 um
+global route: north stations before padding (SS)    920.7 ps                1,060.8 ps
+global route: south band before padding (SS)        887.0 ps                889.9 ps
+global route: row 1 before padding, min to max      not recorded            884.8 to 1,049.5 ps
+pads added on global route (taps)                   not recorded            3 to 11 a tap, 109
+repair at global route: setup WNS                   -145.2 ps               +3.5 ps
+repair at global route: hold WNS, 20 ps margin      +13.0 ps                -0.5 ps (15 buffers, RSZ-0064)
+==================================================  ======================  ======================
+
+The scan chains (scan_chains.txt): each chain strings 614 to 616 of the
+top's flip-flops ahead of its slice (clk_axi 13 or 14, L2 port 43 or 44,
+north station 191, row station 366 to 368) and 136 or 137 of the south
+band after it, with 6 lockup latches (48 in all; T15 56); the 8 buffers
+of the old paths from the slices to scan_out were removed.
+
+On global route the tree's wires came out much longer than the tree
+stage's placement estimate toward the top of the die: the north
+stations arrived 170.9 ps after the south band (T15: 33.7 ps), row 0
+95 ps after it, and row 1's registers spread over 164.7 ps, so the
+padding added 109 pads to bring every other tap up to the north
+stations. The L2 port's goal lay TOP_L2_ROUTE_BIAS (40 ps) past that
+target: its two groups ended at 1,107.5 and 1,093.7 ps against the north
+stations' 1,061.0 ps (slow corner, global route parasitics). Whether
+that bias, taken from T15's shift between global route and sign-off,
+holds when the north stations' branch is the late one already on global
+route, only a sign-off run can tell.
+
+The stage's last incremental global route, after the hold repair, had
+not ended after 40 minutes when this record was written, so T17 has no
+detailed route, GDS or sign-off figures in this record. The clock
+tree's long routes near the top of the die point to the same crowded
+spine as the routing markers (runs/top_t15_eco.rst): the tree's nets
+need their own route ahead of the signal nets, or a spine with room.

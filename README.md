@@ -61,6 +61,19 @@ signoff/pending with its figure and cause.
   outside the chain to GDS until a run of it passes sign-off's timing
   and routing checks.
 
+- Run T17 (commit c340e5e, from T15's placement) restrings the top's
+  scan chains so that both ends lie in the south band: scan_in[k],
+  clk_axi's and the L2 port's shares, north station k and the row
+  station beside slice k, the slice, then the south band's share,
+  whose last flip-flop drives scan_out[k] through a buffer. It also
+  pads the L2 port's clock 40 ps past the other groups on global route
+  (`TOP_L2_ROUTE_BIAS`), for the port registers' balance. Its tree
+  stage ends at +12.3 ps of setup and +15.7 ps of hold (T15's: -181.1
+  and +14.9 ps) and its global route repair at +3.5 and -0.5 ps, but
+  its global route stage had not ended when this was written: T17 has
+  no routed database, and every sign-off figure here is T15's
+  (runs/top_t17_scan.rst).
+
 The RTL is frozen at commit 9506f99.
 
 ## Targets and results
@@ -148,8 +161,10 @@ through a configuration copy.
   Output setup -199.6 ps at scan_out[0] and [1]: each chain ends in its
   slice's last chain, and on T13 the slice's clock (773.6 ps), its clock
   to scan_out[3] (742.8 ps) and 329 ps of spine wire to the south edge
-  meet an output budget of 650 ps; a register in the south band at each
-  chain's end would take the slice's output delay off the port. Hold
+  meet an output budget of 650 ps. The chains of commit c340e5e end on
+  a south band flip-flop instead (run T17, not yet routed); chains that
+  started in the slice, as the RTL strings them, missed scan_in's budget
+  into slice 0 by 105.5 and 114.6 ps on global route (runs T17a, T17b). Hold
   -8.4 ps at FF on 152 endpoints, the core link inputs into north 0.
   The setup false paths into SI within each clock
   (constraints/lsic_top_scan.sdc, proved by `make scan-si-proof`) took
@@ -164,7 +179,13 @@ through a configuration copy.
   the port registers up to 42.9 ps from their mean at the slow corner
   and 33.0 ps at the fast one, over the 30 ps of the target (review
   finding R10): the L2-port registers' mean lies 43.6 ps before the
-  north stations' at the slow corner (T13: 37.4 and 22.2 ps).
+  north stations' at the slow corner (T13: 37.4 and 22.2 ps). Commit
+  c340e5e pads the L2 port 40 ps later on global route; in run T17 the
+  north stations' branch already came out 170.9 ps after the south
+  band on global route (T15: 33.7 ps), and row 1's registers spread
+  over 164.7 ps, so the tree's nets near the top of the die need a
+  route of their own ahead of the signal nets, or a spine with room
+  (runs/top_t17_scan.rst).
 - Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13, T15).
 - Flat timing (`make flat-timing` on T15's and S23's sign-off netlists
   and parasitics): func setup -1,072.8 ps at the slow corner, the path
@@ -207,7 +228,7 @@ netlist, whose slice views then come from the placed slice
 | `make slice-eco` | slew, setup and hold repair on the routed slice and a new global and detailed route of the whole slice, into 5_4_hold_eco.odb, outside the chain to GDS |
 | `make slice-ir-sources` | writes signoff/lsic_slice.power.toml, the slice's feed points at the top's via stacks |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-vt`, `top-final` | slice views, top synthesis to GDS, detailed route ten passes at eight threads, threshold swaps for setup on extracted parasitics as in the slice (views from the finished slice unless `SLICE_VIEW_STAGE=place`) |
-| `make top-eco` | repair of slew, capacitance, setup and hold on the routed top's own extraction after the threshold swaps, the whole top routed again, into 5_5_route_eco.odb; outside the chain to GDS (runs E6, T16) |
+| `make top-eco` | repair of slew, capacitance, setup and hold on the routed top's own extraction after the threshold swaps, the whole top routed again, into 5_5_route_eco.odb; outside the chain to GDS (runs E6, T16, E7) |
 | `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session, on the finished top's own extraction once it exists |
 | `make reset-x-check` | four-state reset simulation of both levels |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
