@@ -72,6 +72,7 @@ C17     both   CI checks       -         -            -     -         -      -  
 E7      top    ECO, not kept   -463.6    -7,124       -133  63        76     230.4 x 654.5     top_t17_scan.rst
 T17a    top    global route    -105.5    -             -     0         -      230.4 x 654.5     top_t17_scan.rst
 T17b    top    global route    -114.6    -             -     0         -      230.4 x 654.5     top_t17_scan.rst
+T17     top    global route    -3,301.4  -215,973     +6    0         -      230.4 x 654.5     top_t17_scan.rst
 C18     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
@@ -163,6 +164,10 @@ session's own after its detailed route (TNS over the failing
 endpoints, markers after pass 10), and its database is not kept. T17a
 and T17b (commit f14b0de) are the tree and global route stages of
 chains that run from scan_in[k] straight into the slice; their WNS is
-the global route stage's setup repair where it stopped (GRT-0228). C18 is CI on a
+the global route stage's setup repair where it stopped (GRT-0228).
+T17 (commit c340e5e) is the top from T15's placement through its global
+route stage; its figures are the stage's own on global route
+parasitics after its last incremental route, and it was stopped at the
+start of detailed route. C18 is CI on a
 clean clone of commit c340e5e: nine of nine steps passed in 15.2
 minutes.

@@ -112,9 +112,22 @@ that bias, taken from T15's shift between global route and sign-off,
 holds when the north stations' branch is the late one already on global
 route, only a sign-off run can tell.
 
-The stage's last incremental global route, after the hold repair, had
-not ended after 40 minutes when this record was written, so T17 has no
-detailed route, GDS or sign-off figures in this record. The clock
+The stage's last incremental global route, after the hold repair,
+took about 48 minutes, and on its parasitics the stage then read:
+
+.. code-block:: text
+
+   tns max -215973.28
+   worst slack max -3301.42
+   worst slack min 6.23
+
+where its repair had ended at +3.5 ps before that route (T15's same
+step: -145.2 ps before, -499.0 ps after). The incremental route of the
+repaired nets detours them through the crowded spine, as E6's and E7's
+routes did; the log names no path, and the guides written before the
+hook cannot be read back for parasitics (GRT-0008), so the worst nets
+are not yet named. T17 was stopped at the start of its detailed route:
+it has no routed database, GDS or sign-off figures. The clock
 tree's long routes near the top of the die point to the same crowded
 spine as the routing markers (runs/top_t15_eco.rst): the tree's nets
 need their own route ahead of the signal nets, or a spine with room.

@@ -70,9 +70,11 @@ signoff/pending with its figure and cause.
   (`TOP_L2_ROUTE_BIAS`), for the port registers' balance. Its tree
   stage ends at +12.3 ps of setup and +15.7 ps of hold (T15's: -181.1
   and +14.9 ps) and its global route repair at +3.5 and -0.5 ps, but
-  its global route stage had not ended when this was written: T17 has
-  no routed database, and every sign-off figure here is T15's
-  (runs/top_t17_scan.rst).
+  the incremental global route after that repair read setup at
+  -3,301.4 ps (TNS -216.0 ns; T15's same step -145.2 to -499.0 ps), the
+  repaired nets detoured through the crowded spine, and the run was
+  stopped there: T17 has no routed database, and every sign-off figure
+  here is T15's (runs/top_t17_scan.rst).
 
 The RTL is frozen at commit 9506f99.
 
