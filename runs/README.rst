@@ -73,6 +73,7 @@ E7      top    ECO, not kept   -463.6    -7,124       -133  63        76     230
 T17a    top    global route    -105.5    -             -     0         -      230.4 x 654.5     top_t17_scan.rst
 T17b    top    global route    -114.6    -             -     0         -      230.4 x 654.5     top_t17_scan.rst
 T17     top    global route    -3,301.4  -215,973     +6    0         -      230.4 x 654.5     top_t17_scan.rst
+C19     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 C18     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
@@ -168,6 +169,7 @@ the global route stage's setup repair where it stopped (GRT-0228).
 T17 (commit c340e5e) is the top from T15's placement through its global
 route stage; its figures are the stage's own on global route
 parasitics after its last incremental route, and it was stopped at the
-start of detailed route. C18 is CI on a
+start of detailed route. C19 is CI on a clean clone of commit 5eece8d: nine of nine
+steps passed in 16.2 minutes. C18 is CI on a
 clean clone of commit c340e5e: nine of nine steps passed in 15.2
 minutes.
