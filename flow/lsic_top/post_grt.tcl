@@ -135,19 +135,72 @@ close $report
 # The flow's own repair is skipped, because it would run before the
 # padding. The delay cells are allowed for the timing repair only, as
 # after the tree.
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental -allow_congestion
+#
+# Each legalization after a repair in run T17 moved 3,000 to 3,500
+# cells, most in the slices' pin bands, where the spine is routed to
+# capacity. The incremental route then took their nets around the
+# full gcells, and setup fell from +3.5 to -3,301.4 ps (a row 1
+# register's output at 128 fF). Cells that kept their master and
+# place through a repair are locked while it is legalized, so that
+# only new and resized cells move.
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+    }
+    return $cells
+}
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+proc legalize_new_cells {before} {
+    source $::env(TOP_FLOW)/new_cells.tcl
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    legalize_without_regions {*}$::env(TOP_LEGALIZE_ARGS)
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "Legalized with [llength $held] cells held in place"
+}
+
+proc repair_round {} {
+    set before [placed_cells]
+    global_route -start_incremental
+    repair_design_helper
+    legalize_new_cells $before
+    global_route -end_incremental -allow_congestion
+
+    estimate_parasitics -global_routing
+    set before [placed_cells]
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing_helper
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    legalize_new_cells $before
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+    estimate_parasitics -global_routing
+}
+
+# A route after repair that still detours some nets leaves misses on
+# their parasitics, so the repair runs again, up to TOP_GRT_REPAIR_ROUNDS
+# times, until setup is within TOP_GRT_REPAIR_GOAL ps of met.
+for {set round 1} {$round <= $::env(TOP_GRT_REPAIR_ROUNDS)} {incr round} {
+    repair_round
+    set worst [sta::worst_slack_cmd max]
+    puts [format "Repair round %d: setup %.1f ps after its route" $round [sta::time_sta_ui $worst]]
+    if {[sta::time_sta_ui $worst] >= -$::env(TOP_GRT_REPAIR_GOAL)} {
+        break
+    }
+}
 
 # Slack after repair
 estimate_parasitics -global_routing
