@@ -171,36 +171,28 @@ proc legalize_new_cells {before} {
     puts "Legalized with [llength $held] cells held in place"
 }
 
-proc repair_round {} {
-    set before [placed_cells]
-    global_route -start_incremental
-    repair_design_helper
-    legalize_new_cells $before
-    global_route -end_incremental -allow_congestion
+set before [placed_cells]
+global_route -start_incremental
+repair_design_helper
+legalize_new_cells $before
+global_route -end_incremental -allow_congestion
 
-    estimate_parasitics -global_routing
-    set before [placed_cells]
-    global_route -start_incremental
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing_helper
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    legalize_new_cells $before
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
-    estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
+set before [placed_cells]
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+legalize_new_cells $before
+global_route -end_incremental -allow_congestion
 
-# A route after repair that still detours some nets leaves misses on
-# their parasitics, so the repair runs again, up to TOP_GRT_REPAIR_ROUNDS
-# times, until setup is within TOP_GRT_REPAIR_GOAL ps of met.
-for {set round 1} {$round <= $::env(TOP_GRT_REPAIR_ROUNDS)} {incr round} {
-    repair_round
-    set worst [sta::worst_slack_cmd max]
-    puts [format "Repair round %d: setup %.1f ps after its route" $round [sta::time_sta_ui $worst]]
-    if {[sta::time_sta_ui $worst] >= -$::env(TOP_GRT_REPAIR_GOAL)} {
-        break
-    }
-}
+# In run T18 the incremental route after the timing repair took row 1's
+# station nets around the full pin band again (setup -5,757.7 ps),
+# although only 312 cells had moved: the hold repair's trials rebuild
+# hundreds of cells there, and each of their nets is routed again with
+# every other net held. The top is therefore routed again whole.
+global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 
 # Slack after repair
 estimate_parasitics -global_routing

@@ -20,7 +20,3 @@ export TOP_AXI_ROUTE_BIAS = 30
 # the target of the other clk_core groups (post_grt.tcl)
 export TOP_L2_ROUTE_BIAS = 40
 
-# Repair rounds on global route and the setup miss that ends them
-# (post_grt.tcl)
-export TOP_GRT_REPAIR_ROUNDS = 2
-export TOP_GRT_REPAIR_GOAL   = 20
