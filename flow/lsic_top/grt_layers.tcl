@@ -21,3 +21,11 @@ set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# On global route the clock trunk's north half and row 1's tree took
+# the same detours as the signal nets (run T17: the north stations
+# 192 ps later than on placement parasitics and the south band 20 ps,
+# row 1's registers spread over 165 ps instead of 20), and the hold
+# repair then rebuilt row 1's station. The clock nets keep to M6 and
+# M7, which carried 5 and 11 % of their tracks.
+set_routing_layers -clock M6-M7

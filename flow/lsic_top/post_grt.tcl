@@ -183,16 +183,23 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set repaired [sta::time_sta_ui [sta::worst_slack_cmd max]]
 legalize_new_cells $before
 global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Setup after the timing repair %.1f ps, after its route %.1f ps" $repaired $routed]
 
 # In run T18 the incremental route after the timing repair took row 1's
-# station nets around the full pin band again (setup -5,757.7 ps),
-# although only 312 cells had moved: the hold repair's trials rebuild
-# hundreds of cells there, and each of their nets is routed again with
-# every other net held. The top is therefore routed again whole.
-global_route -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+# station nets around the full pin band (setup -5,757.7 ps), although
+# only 312 cells had moved: the hold repair's trials rebuild hundreds
+# of cells there, and each of their nets is routed again with every
+# other net held. A route that loses more than TOP_GRT_REROUTE_LOSS
+# against the repair is therefore done again whole.
+if {$routed < $repaired - $::env(TOP_GRT_REROUTE_LOSS)} {
+    global_route -allow_congestion -congestion_iterations 30 \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+}
 
 # Slack after repair
 estimate_parasitics -global_routing

@@ -20,3 +20,6 @@ export TOP_AXI_ROUTE_BIAS = 30
 # the target of the other clk_core groups (post_grt.tcl)
 export TOP_L2_ROUTE_BIAS = 40
 
+# Setup lost on the route after repair that calls for a whole new
+# global route, in ps (post_grt.tcl)
+export TOP_GRT_REROUTE_LOSS = 50
