@@ -164,11 +164,20 @@ proc legalize_new_cells {before} {
             lappend held $inst
         }
     }
-    legalize_without_regions {*}$::env(TOP_LEGALIZE_ARGS)
+
+    # Held neighbours can leave a resized cell no legal site in a full
+    # north station lane (DPL-0017 in run T19), so such a legalization
+    # is done again with every cell free.
+    set failed [catch {legalize_without_regions {*}$::env(TOP_LEGALIZE_ARGS)} message]
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    puts "Legalized with [llength $held] cells held in place"
+    if {$failed} {
+        puts "Legalization with [llength $held] cells held failed: $message"
+        legalize_without_regions {*}$::env(TOP_LEGALIZE_ARGS)
+    } else {
+        puts "Legalized with [llength $held] cells held in place"
+    }
 }
 
 set before [placed_cells]
