@@ -204,9 +204,11 @@ puts [format "Setup after the timing repair %.1f ps, after its route %.1f ps" $r
 # only 312 cells had moved: the hold repair's trials rebuild hundreds
 # of cells there, and each of their nets is routed again with every
 # other net held. A route that loses more than TOP_GRT_REROUTE_LOSS
-# against the repair is therefore done again whole.
+# against the repair is therefore done again whole. A whole route of
+# T17's repaired top took over 70 minutes for 23 of 30 rounds, so this
+# one stops after 5 and leaves any overflow to the detailed router.
 if {$routed < $repaired - $::env(TOP_GRT_REROUTE_LOSS)} {
-    global_route -allow_congestion -congestion_iterations 30 \
+    global_route -allow_congestion -congestion_iterations 5 \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 }
 
