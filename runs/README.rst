@@ -75,6 +75,8 @@ T17b    top    global route    -114.6    -             -     0         -      23
 T17     top    global route    -3,301.4  -215,973     +6    0         -      230.4 x 654.5     top_t17_scan.rst
 C19     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 C18     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T18     top    global route    -5,757.7  -            -     -         -      230.4 x 654.5     top_t18_route.rst
+T19     top    global route    -73.9     -235         -72   1,600     -      230.4 x 654.5     top_t18_route.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -172,4 +174,9 @@ parasitics after its last incremental route, and it was stopped at the
 start of detailed route. C19 is CI on a clean clone of commit 5eece8d: nine of nine
 steps passed in 16.2 minutes. C18 is CI on a
 clean clone of commit c340e5e: nine of nine steps passed in 15.2
-minutes.
+minutes. T18 (commit 79f3f1b) and T19 (commit 34ee021) are the global
+route stage again from T17's tree stage; T18's WNS is the
+stage's own after the incremental route that followed its timing
+repair (T18 was stopped before writing its database), T19's figures
+after the whole route that follows a lossy incremental one, with hold at the fast corner and the
+overflowing gcells of that route.

@@ -1,0 +1,117 @@
+Runs T18 and T19: the global route after repair, and the clock on M6 and M7
+==========================================================================
+
+T18 and T19 rerun the top's global route stage (``make top-grt``) from
+T17's tree stage database (commit c340e5e; commit facf504 changed only
+a comment in scan_stitch.tcl, so T17's tree stage stamp was carried to
+the new key by hand). Both look for the cause of T17's collapse on the
+stage's last incremental route, from +3.5 ps after repair to
+-3,301.4 ps.
+
+T17's nets
+----------
+
+T17's database after the stage (5_1_grt.odb, read with its own
+global route guides in a probe session) named the worst paths: all run
+out of row 1's station, such as u_row1/rsp_bundle[25] into
+u_north2/rsp_bundle[25] (-3,301.4 ps), whose register output drives
+128.2 fF at 2,074 ps of slew. The nets of row 1's station in its pin
+band (x 101 to 128, y 449 to 488 um) had guides 25 to 45 times their
+half perimeter:
+
+.. code-block:: text
+
+   u_row1/_0197_   hpwl 22.8   guide 1034.0   ratio 45.42   bbox 102 456 106 475
+   u_row1/_0658_   hpwl 21.3   guide  947.3   ratio 44.43   bbox 105 454 106 474
+   u_row1/_0428_   hpwl 32.7   guide  930.2   ratio 28.44   bbox 104 455 109 483
+
+The route after repair ended with congestion (GRT-0115), 646 gcells
+over, all in the spine between y 425 and 525 um. Between the tree stage
+and that database 4,065 cells had moved, 1,314 of them in row 1's band
+(y 450 to 525 um).
+
+T18
+---
+
+T18 (commit 79f3f1b) locked every cell that kept its master and place
+through a repair while that repair was legalized, so that only new and
+resized cells moved. The legalization after the design repair moved
+3,657.5 um in all (T17 6,321.5 um); the timing repair's moved only 312
+cells, yet 16,610.4 um in all (T17 3,481 cells, 20,533.0 um). The setup
+repair ended at +0.4 ps; the hold repair started from -94.9 ps at
+u_row1/rsp_bundle[248]/SI, with about 1,000 row 1 endpoints under its
+20 ps margin, and after 1,190 trials kept 4 buffers and 6 resized
+cells, ending at -6.2 ps (RSZ-0064). Its incremental route then read
+
+.. code-block:: text
+
+   Repair round 1: setup -5757.7 ps after its route
+
+so the legalization was not the cause. The hold repair's trials insert
+and remove buffers on hundreds of row 1 nets (530 cells joined row 1's
+region after it, against 69 after the design repair), and the
+incremental route routes each such net again with all other nets held,
+in a band with no room. A second round of repair on those parasitics
+had not finished its design repair after 45 minutes and was stopped.
+
+A whole new global route of T17's repaired database, in a probe
+session, took more than 55 minutes for 20 of its 30 rounds, against 14
+minutes for the stage's first route: the repaired station no longer
+fits the band.
+
+The cause behind the hold repair is the clock tree's route. On
+placement parasitics (tree stage) the clk_core groups arrived within
+20 ps of each other at the slow corner, and row 1's registers spread
+over 20 ps; on T17's first global route the north stations came 192 ps
+later than on placement parasitics while the south band came 20 ps
+later, and row 1's registers spread over 165 ps (884.8 to 1,049.5 ps).
+The clock's nets took the same detours through the spine's lower
+layers as the signal nets, while M6 and M7 carried 5 and 11 % of their
+tracks.
+
+T19
+---
+
+T19 (commits ff797ff, 77b16fb and 34ee021) kept the clock nets on M6
+and M7 in global route (``set_routing_layers -clock M6-M7``), let a
+legalization with held cells fall back to a free one (its first start
+stopped with DPL-0017 on u_north6/req_tag[2], a register that the design
+repair had resized, and the second start took that fallback after the
+design repair), and routed the top again whole, for 5 rounds, when the
+incremental route after the timing repair lost more than 50 ps.
+
+===================================================  ======================  ======================
+Figure (slow corner, global route parasitics)        T17                     T19
+===================================================  ======================  ======================
+first route: rounds, overflow, wire length           17, 0, 1,219,127 um     17, 0, 1,212,792 um
+north stations before padding                        1,060.8 ps              989.3 ps
+south band before padding                            889.9 ps                830.6 ps
+row 1 before padding, min to max                     884.8 to 1,049.5 ps     840.0 to 954.3 ps
+pads added on global route                           109                     81
+hold repair: start WNS, endpoints under margin       -94.9 ps, 1,004 (T18)   -44.4 ps, 848
+repair end: setup / hold WNS                         +3.5 / -0.5 ps          +0.9 / +7.4 ps
+incremental route after the timing repair            -3,301.4 ps             -3,540.2 ps
+whole route, 5 rounds: setup / TNS                   -                       -73.9 ps / -234.7 ps
+whole route: hold WNS, fast / slow                   -                       -72.4 / -53.3 ps
+whole route: overflowing gcells                      646 (incremental)       1,600
+===================================================  ======================  ======================
+
+The clock on M6 and M7 took 60 to 70 ps off every group and narrowed row
+1's spread from 165 to 114 ps, but the north stations still arrived 159
+ps after the south band, and the hold repair started from half T18's
+miss. The incremental route after it collapsed as before. The whole
+route ended with 1,600 overflowing gcells, all in the spine between y
+450 and 500 um (row 1's pin band); setup came back to -73.9 ps, but hold
+broke by 72.4 ps at the fast corner from the north stations into row
+1's request registers (u_north2/req_addr[21] into u_row1/req_addr[21]),
+since row 1's tree was routed again through the overflowed band.
+
+A whole route of T17's repaired top, run to its 30 rounds in a probe
+session (76 minutes), read setup -730.0 ps, TNS -18.1 ns, hold +17.3 ps
+at the slow corner.
+
+T19 was not taken to detailed route: its global route ends with
+overflow and a hold miss of 72 ps. Every route after the repair either
+detours row 1's station nets or leaves row 1's band overflowed, so the
+band needs more room than the repair leaves it. Run T20 tries a spine
+channel of 40.8 um in place of 30.0.

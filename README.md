@@ -175,7 +175,14 @@ through a configuration copy.
   takes setup to -198.6 ps and hold to +5.1 ps before its route; its
   global route of the whole repaired top ended with 63 overflows (run
   T16), and the stage stays outside the chain until a routed result of
-  it passes.
+  it passes. The global route stage's own repair does not survive its
+  route either: the hold repair's trials rebuild hundreds of cells in
+  row 1's station, and the incremental route after it detours their
+  nets around the full pin band (runs T17, T18 and T19: setup -3,301.4,
+  -5,757.7 and -3,540.2 ps after a repair that ended near 0), while a
+  whole new route leaves 1,600 overflowing gcells there and breaks hold
+  by 72.4 ps (T19). Row 1's band needs more room than the repair leaves
+  it (runs/top_t18_route.rst).
 - Top clocks: sign-off's clocks check passes on T15 (clock slew and
   port skew), but the project's skew report (`make clock-skew`) finds
   the port registers up to 42.9 ps from their mean at the slow corner
@@ -187,7 +194,9 @@ through a configuration copy.
   band on global route (T15: 33.7 ps), and row 1's registers spread
   over 164.7 ps, so the tree's nets near the top of the die need a
   route of their own ahead of the signal nets, or a spine with room
-  (runs/top_t17_scan.rst).
+  (runs/top_t17_scan.rst). With the clock nets on M6 and M7 (run T19)
+  every group came 60 to 70 ps earlier and row 1's spread fell to 114
+  ps, but the north stations still came 159 ps after the south band.
 - Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13, T15).
 - Flat timing (`make flat-timing` on T15's and S23's sign-off netlists
   and parasitics): func setup -1,072.8 ps at the slow corner, the path
