@@ -78,13 +78,14 @@ scan-check-top-final: top-final
 	    $(OPENROAD) -no_splash -exit -threads 2 scripts/write_netlist.tcl > $(OWN_CHECKS)/lsic_top_final.log 2>&1
 	$(call scan_shift,lsic_top,8,clk_core clk_axi,scan_lsic_top_final,--timeout 10800 $(TOP_SCAN_NETLISTS))
 
-# The finished top with the SI pin 300 flip-flops before scan_out[5]
-# tied low must fail on chain 5.
+# The finished top with the SI pin 100 flip-flops before scan_out[5]
+# tied low must fail on chain 5. The walk back stops at the slice, and
+# the south band's share after it holds 136 or 137 flip-flops a chain.
 test-scan-check-top-final: top-final
 	mkdir -p $(OWN_CHECKS)
 	NETLIST_ODB=$(SLICE_RESULTS)/6_final.odb NETLIST_OUT=$(OWN_CHECKS)/lsic_slice_final.v \
 	    $(OPENROAD) -no_splash -exit -threads 2 scripts/write_netlist.tcl > $(OWN_CHECKS)/lsic_slice_final.log 2>&1
-	CUT_ODB=$(TOP_RESULTS)/6_final.odb CUT_CHAIN=5 CUT_DEPTH=300 \
+	CUT_ODB=$(TOP_RESULTS)/6_final.odb CUT_CHAIN=5 CUT_DEPTH=100 \
 	    CUT_NETLIST=$(OWN_CHECKS)/lsic_top_cut.v \
 	    $(OPENROAD) -no_splash -exit -threads 2 tests/cases/scan_cut_chain.tcl > $(OWN_CHECKS)/lsic_top_cut.log 2>&1
 	! $(call scan_shift,lsic_top,8,clk_core clk_axi,scan_lsic_top_cut,--timeout 10800 \
