@@ -150,6 +150,9 @@ The 30 um channel holds 469 M7 tracks. At every boundary the spine must therefor
 spread well over the slices' spine side, about 33 um over each slice at the
 boundary of rows 0 and 1. The global-route probe of run C2 overflowed by
 464 in 332 gcells at these row boundaries.
+From run T20 the channel is 40.8 um wide and holds 637 M7 tracks, so the
+spread over each slice at that boundary falls to about 27 um. T20's first
+global route ended without overflow after two rounds.
 
 Repeaters
 =========

@@ -471,8 +471,10 @@ each pair is placed R0 and the east slice MY, so every spine edge faces the
 spine. Channels between rows are 10 um at most. A north band holds the
 north stations and the core pins in the cores' pin order, and a south band
 holds the fill arbiter, the L2 port, the AXI4-Lite registers, the counters
-and the synchronizers. The spine channel holds the row stations, the
-repeaters and the clock trunk. The top routes its own cells on M1 to M7 and
+and the synchronizers. The spine channel is 40.8 um wide and holds the
+row stations, the repeaters and the clock trunk. At 30 um the pin band of
+row 1, where its station meets the buses to rows 2 and 3, had no routing
+room left after timing repair. The top routes its own cells on M1 to M7 and
 keeps M6 and M7 over the slices for the spine, while M8 and M9 carry power.
 
 Power

@@ -1,5 +1,5 @@
-Runs T18 and T19: the global route after repair, and the clock on M6 and M7
-==========================================================================
+Runs T18 to T20: the global route after repair, the clock on M6 and M7, and a wider spine
+=========================================================================================
 
 T18 and T19 rerun the top's global route stage (``make top-grt``) from
 T17's tree stage database (commit c340e5e; commit facf504 changed only
@@ -115,3 +115,37 @@ overflow and a hold miss of 72 ps. Every route after the repair either
 detours row 1's station nets or leaves row 1's band overflowed, so the
 band needs more room than the repair leaves it. Run T20 tries a spine
 channel of 40.8 um in place of 30.0.
+
+T20
+---
+
+T20 is T19's flow with a spine channel of 40.8 um (TOP_SPINE_WIDTH, was
+30.0 um): 10.8 um, one M5 strap pitch of the top's grid, so that the
+east slices keep their place against the grid. The die grows from
+230.36 x 654.48 um to 241.16 x 654.48 um. It ran from the floorplan
+(``make top-final``, in a second checkout of the same commit).
+
+=============================================  ======================  ==================
+Figure (slow corner)                           T19 (30.0 um)           T20 (40.8 um)
+=============================================  ======================  ==================
+tree stage: setup / hold WNS after repair      +12.3 / +15.7 ps (T17)  -1.8 / +11.9 ps
+tree stage: hold buffers                       992 (T17)               1,484
+first global route: rounds, overflow           17, 0                   2, 0
+first global route: wire length, time          1,212,792 um, 873 s     1,166,801 um, 26 s
+first global route: M6 / M7 usage              5.1 / 10.9 %            2.7 / 6.5 %
+north stations / south band before padding     989.3 / 830.6 ps        839.9 / 831.2 ps
+row 1 before padding, min to max               840.0 to 954.3 ps       826.7 to 865.6 ps
+pads added on global route                     81                      11
+hold repair: endpoints under its 20 ps margin  848                     99
+incremental route after the timing repair      -3,540.2 ps             -0.0 ps
+stage end: setup WNS / TNS                     -73.9 / -234.7 ps       -0.0 / 0.0 ps
+stage end: hold WNS, both corners              -72.4 ps                +17.2 ps
+global route stage, wall time                  51 minutes              6.4 minutes
+=============================================  ======================  ==================
+
+The first route needed two rounds in place of seventeen, the clock
+groups arrived within 9 ps of each other before padding, and the
+repair's own incremental route kept its result. The spine at 30 um had
+no room left in row 1's pin band once its station, the buses to rows 2
+and 3 and their repeaters stood there; at 40.8 um the band routes with
+room to spare.

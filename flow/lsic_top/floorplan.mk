@@ -7,8 +7,12 @@
 # ===================================================================
 
 # The die follows from the slice abstract and these bands, strips and
-# channels around the four rows of slice pairs.
-export TOP_SPINE_WIDTH   = 30.0
+# channels around the four rows of slice pairs. At a 30 um spine, row 1's
+# pin band had no routing room left for its station, the buses to rows 2
+# and 3 and their repeaters, and every route after repair there failed
+# (runs T17 to T19). The extra 10.8 um is one strap pitch of the top's
+# grid, so the east slices keep their place against it.
+export TOP_SPINE_WIDTH   = 40.8
 export TOP_NORTH_BAND    = 15.0
 export TOP_SOUTH_BAND    = 40.0
 export TOP_ROW_CHANNEL   = 2.16

@@ -101,7 +101,7 @@ through a configuration copy.
 | Top hold at SS, TT and FF, routed | WNS at least 0 | met at SS and TT, -8.4 ps at FF on 152 endpoints, the core link inputs into north 0 (open); T13 -8.2 ps at TT, -12.4 ps at FF | T15 |
 | North-station and L2-port clock arrival | within 30 ps of their mean | up to 42.9 ps from the port registers' mean at SS and 33.0 ps at FF (over): the L2-port registers' mean lies 43.6 ps (SS) and 29.2 ps (FF) before the north stations'; sign-off's port skew passes (`make clock-skew` on T15's sign-off netlist and parasitics); T13 37.4 and 22.2 ps | T15 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
-| Die, channels between rows | at most 10 um | 230.36 x 654.48 um (150,769 um2), 2.70 um channels | C2, T13 |
+| Die, channels between rows | at most 10 um | 241.16 x 654.48 um (157,837 um2) with a 40.82 um spine channel, 2.70 um channels; 230.36 x 654.48 um (150,769 um2) at 30.02 um up to T19 | T20; C2, T13 |
 | Slice routing | no marker | 4 markers after 33 detailed route passes, none a short (open); S21 11 with 2 shorts | S22, S23 |
 | Slice static IR drop | 0.5% | VDD 2.53%, VSS 7.79% with straps over every macro, worst at the north macros (open; the limit's macro power misstates the requirements) | S23 |
 | Slice DRC and LVS | as the limits say | DRC 2 markers of M4 spacing at one place (open), on the 36 of 150 windows that the command samples; LVS clean | S22, S23 |
@@ -181,8 +181,10 @@ through a configuration copy.
   nets around the full pin band (runs T17, T18 and T19: setup -3,301.4,
   -5,757.7 and -3,540.2 ps after a repair that ended near 0), while a
   whole new route leaves 1,600 overflowing gcells there and breaks hold
-  by 72.4 ps (T19). Row 1's band needs more room than the repair leaves
-  it (runs/top_t18_route.rst).
+  by 72.4 ps (T19). With the spine channel widened from 30.0 to 40.8 um
+  (run T20) the first global route needs two rounds in place of
+  seventeen, and the stage ends at setup -0.0 ps and hold +17.2 ps after
+  its incremental route (runs/top_t18_route.rst).
 - Top clocks: sign-off's clocks check passes on T15 (clock slew and
   port skew), but the project's skew report (`make clock-skew`) finds
   the port registers up to 42.9 ps from their mean at the slow corner
