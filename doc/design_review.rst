@@ -125,8 +125,13 @@ The table below lists the first review's findings.
        the whole sign-off run's clocks check passes, and ``make
        clock-skew`` on its sign-off netlist: 42.9 ps at the slow corner
        and 33.0 ps at the fast one (fails), the L2 port's registers 43.6
-       ps before the north stations' at the slow corner; run T17 pads
-       the L2 port 40 ps later on global route, not yet routed (open)
+       ps before the north stations' at the slow corner; run T20 (40.8
+       um spine, the clock on M6 and M7, the L2 port padded 40 ps later
+       on global route), whole sign-off run: port skew passes and clock
+       slew misses on 8 pins; ``make clock-skew`` on its sign-off
+       netlist: 32.8 ps at the slow corner (fails by 2.8 ps), the L2
+       port's registers 33.8 ps before the north stations', and 27.4 ps
+       at the fast one (open)
    * - R11
      - Without two cycles of lead, every line crossing loses a cycle.
      - minor

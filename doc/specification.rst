@@ -51,16 +51,16 @@ Each canonical field is taken from one fixed place of each form, or is a
 constant. The table below gives the source of every field for the four forms.
 ``sext(x)`` extends ``x`` with its top bit to 30 bits.
 
-======  ==============  ==============  ==============  ==============
-Field   Form 1 (16 b)   Form 2 (32 b)   Form 3 (48 b)   Form 4 (64 b)
-======  ==============  ==============  ==============  ==============
-len     0               1               2               3
-opcode  {4'b0, w[5:2]}  {2'b0, w[7:2]}  w[9:2]          w[9:2]
-rd      {3'b0, w[10:6]} {2'b0, w[13:8]} w[17:10]        w[17:10]
-rs1     {3'b0, w[10:6]} {2'b0, w[19:14]} w[25:18]       w[25:18]
-rs2     0               {2'b0, w[25:20]} 0              w[33:26]
-imm     sext(w[15:11])  sext(w[31:26])  sext(w[47:26])  w[63:34]
-======  ==============  ==============  ==============  ==============
+======  ===============  ================  ==============  =============
+Field   Form 1 (16 b)    Form 2 (32 b)     Form 3 (48 b)   Form 4 (64 b)
+======  ===============  ================  ==============  =============
+len     0                1                 2               3
+opcode  {4'b0, w[5:2]}   {2'b0, w[7:2]}    w[9:2]          w[9:2]
+rd      {3'b0, w[10:6]}  {2'b0, w[13:8]}   w[17:10]        w[17:10]
+rs1     {3'b0, w[10:6]}  {2'b0, w[19:14]}  w[25:18]        w[25:18]
+rs2     0                {2'b0, w[25:20]}  0               w[33:26]
+imm     sext(w[15:11])   sext(w[31:26])    sext(w[47:26])  w[63:34]
+======  ===============  ================  ==============  =============
 
 Form 1 is a two-address form, so ``rs1`` repeats ``rd``. Form 4 is the
 canonical form itself. Parcels beyond an instruction's length never reach its

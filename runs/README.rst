@@ -77,6 +77,9 @@ C19     both   CI checks       -         -            -     -         -      -  
 C18     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T18     top    global route    -5,757.7  -            -     -         -      230.4 x 654.5     top_t18_route.rst
 T19     top    global route    -73.9     -235         -72   1,600     -      230.4 x 654.5     top_t18_route.rst
+C20     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T20     top    GDS             +32.9     0            +5    0         1      241.2 x 654.5     top_t18_route.rst
+C21     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -178,5 +181,13 @@ minutes. T18 (commit 79f3f1b) and T19 (commit 34ee021) are the global
 route stage again from T17's tree stage; T18's WNS is the
 stage's own after the incremental route that followed its timing
 repair (T18 was stopped before writing its database), T19's figures
-after the whole route that follows a lossy incremental one, with hold at the fast corner and the
-overflowing gcells of that route.
+after the whole route that follows a lossy incremental one, with hold
+at the fast corner and the overflowing gcells of that route. C20 is CI
+on a clean clone of commit 9f82819: nine of nine steps passed in 12.7
+minutes. T20 is the top with a 40.8 um spine channel from its
+floorplan through GDS (commit 6f14423 of a second checkout, the value
+that commit 9043545 brings to main with a comment); its WNS, TNS and
+hold are its whole sign-off run's, its overflow that of its first
+global route, its markers those after detailed route pass 10. C21 is
+CI on a clean clone of commit 9043545: nine of nine steps passed in
+16.6 minutes.

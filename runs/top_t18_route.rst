@@ -149,3 +149,50 @@ repair's own incremental route kept its result. The spine at 30 um had
 no room left in row 1's pin band once its station, the buses to rows 2
 and 3 and their repeaters stood there; at 40.8 um the band routes with
 room to spare.
+
+T20 then went on through detailed route (ten passes, 26.8 minutes),
+the threshold swaps and GDS. The detailed route left 13,063 markers
+after its first pass and 1 after its last (T15: 19,024 and 94, with 24
+shorts at sign-off), with 1,099,596 um of wire (T15 1,184,249 um), 158,813
+um of it on M7. On the stage's own extraction after the route, setup
+read -8.2 ps and hold -10.6 ps; 66 threshold swaps took setup to +50.3
+ps, and hold stays at -10.6 ps, since nothing repairs hold after the
+global route stage in the chain to GDS.
+
+.. image:: lsic_top_t20_routed.png
+   :width: 240
+
+The picture shows the spine's M7 (pink) spread over the slices' spine
+sides beside rows 0 and 1 and narrowing toward the south, as the bus
+plan's bit counts at the row boundaries lead one to expect.
+
+T20's whole sign-off run (``signoff run signoff/lsic_top.toml -j 12
+--record``) against T15's:
+
+=====================================  ===========================  ===========================
+Check                                  T15 (30.0 um spine)          T20 (40.8 um spine)
+=====================================  ===========================  ===========================
+setup WNS, both modes                  -622.1 ps (scan_out -199.6)  +32.9 ps
+hold WNS, both modes                   -8.4 ps at FF                +4.6 ps
+electrical slew, pins over at SS       485, worst 1.492 ns          53, worst 413.5 ps
+electrical capacitance                 40 pins                      passes
+clock slew at TT                       passes                       140.4 ps on 8 pins
+routing markers / shorts               94 / 24                      1 / 0
+lvs shorts                             13                           1
+drc markers                            51,723 in 8 rules            62,796 in 7 rules
+IR drop, VSS                           2.0036 %                     2.1481 %
+port registers from their mean, SS     42.9 ps                      32.8 ps (``make clock-skew``)
+wire length                            1,184,249 um                 1,099,596 um
+die area                               150,769 um2                  157,837 um2
+=====================================  ===========================  ===========================
+
+The run ended SIGNOFF FAIL with 19 checks passed, partly on pending rows
+written for T15 that no longer failed; those rows were taken out, the
+new misses (clock slew) written in, and the run repeated (below). The
+drc markers are mostly M5 bends and even width multiples where the
+router jogs M5 between its tracks in the spine (first at x 115 to 127,
+y 476 to 484 um), which the wider spine did not remove. The L2 port's
+registers came 33.8 ps before the north stations' at the slow corner,
+although the stage padded them 43 ps after on global route parasitics:
+the routed trunk to the north is about 77 ps slower than global route
+estimates it, so TOP_L2_ROUTE_BIAS of 40 ps falls short.

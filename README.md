@@ -11,7 +11,7 @@ four mirrored rows on a vertical spine.
 
 ![Routed slice, run S22 (S23 differs only in cell flavors)](runs/lsic_slice_s22_routed.png)
 
-![Routed top, run T15](runs/lsic_top_t15_routed.png)
+![Routed top, run T20 (40.8 um spine channel)](runs/lsic_top_t20_routed.png)
 
 **The design is not signed off.** Both levels are routed and have a GDS,
 and each has had a whole `signoff` run; every failing item is listed in
@@ -28,53 +28,27 @@ signoff/pending with its figure and cause.
   the same run's equiv proves the final netlist equal to the synthesized
   one and gatesim passes on it (records runs/slice_s13_route.rst and
   runs/slice_s19_swaps.rst).
-- Top (run T15, from T14's tree stage with the setup false paths into
-  SI, on S23's views and streamed with S23's GDS; whole sign-off run
-  recorded in runs/signoff.csv): SIGNOFF FAIL, 19 checks passed, with
-  routing, slack, electrical, ir, drc, lvs, equiv and rtl open in
-  signoff/pending; the one failed item was the pending row for the
-  clock slew that T15 no longer misses, removed after the run
-  (runs/top_t15_eco.rst). The detailed route ends after ten
-  passes with 94 markers and 24 shorts (T13: 245 and 32), at the top of
-  row 1's spine and at row 0's station, beside the slices' pins. Setup
-  misses by 622.1 ps at SS on 8 endpoints, the worst through one
-  station gate that drives 90.7 fF of spine wire (T13: 351.9 ps through
-  a hold delay cell), and by 199.6 ps at the outputs scan_out[0] and
-  [1]; hold by 8.4 ps at FF. Clock slew and port skew now pass (T13:
-  clock slew 115.2 ps); VSS drop reads 2.0036 % against 2 %. equiv and
-  rtl fail only on the eight slice scan inputs that the top's scan
-  stitching rewires, which the command cannot take as inserted (`tool:`
-  rows).
-- A repair stage on the routed top (`make top-eco`, route_eco.tcl)
-  repairs on its own extraction and routes the top again; on T15 its
-  repair took setup from -622.1 to -198.6 ps and hold from -8.2 to +5.1
-  ps before the route (run E6). Its first route, along an incremental
-  global route that ended congested, drew short nets over 700 um and is
-  not kept; run T16 removed every wire after the same repair and
-  stopped in the new global route with 63 overflows after its 30 rounds
-  (GRT-0116). Run E7 let that global route end with its 63 overflows
-  and routed the whole repaired top in detail (76 markers after ten
-  passes), but the new routes undid the repair on the stage's own
-  extraction: setup -463.6 ps, hold -133.4 ps (the north stations'
-  clock later once its tree was routed again), 295 slew misses
-  (runs/top_t17_scan.rst). No repaired top is kept, and the stage stays
-  outside the chain to GDS until a run of it passes sign-off's timing
-  and routing checks.
-
-- Run T17 (commit c340e5e, from T15's placement) restrings the top's
-  scan chains so that both ends lie in the south band: scan_in[k],
-  clk_axi's and the L2 port's shares, north station k and the row
-  station beside slice k, the slice, then the south band's share,
-  whose last flip-flop drives scan_out[k] through a buffer. It also
-  pads the L2 port's clock 40 ps past the other groups on global route
-  (`TOP_L2_ROUTE_BIAS`), for the port registers' balance. Its tree
-  stage ends at +12.3 ps of setup and +15.7 ps of hold (T15's: -181.1
-  and +14.9 ps) and its global route repair at +3.5 and -0.5 ps, but
-  the incremental global route after that repair read setup at
-  -3,301.4 ps (TNS -216.0 ns; T15's same step -145.2 to -499.0 ps), the
-  repaired nets detoured through the crowded spine, and the run was
-  stopped there: T17 has no routed database, and every sign-off figure
-  here is T15's (runs/top_t17_scan.rst).
+- Top (run T20: the restrung scan chains of commit c340e5e, the clock
+  nets on M6 and M7 in global route, and a spine channel of 40.8 um in
+  place of 30 um, from the floorplan on S23's views and streamed with
+  S23's GDS; whole sign-off run recorded in runs/signoff.csv): setup
+  +32.9 ps and hold +4.6 ps in both modes, one routing marker and no
+  short after ten detailed route passes (T15: setup -622.1 ps, hold
+  -8.4 ps, 94 markers and 24 shorts). Open: electrical slew on 53 pins
+  at SS, clock slew 140.4 ps on 8 clock pins at TT, VSS drop 2.1481 %
+  against 2 %, drc 62,796 markers (mostly M5 bends where the router
+  jogs M5 in the spine), one lvs short traced where the database has no
+  metal, and the equiv and rtl `tool:` rows on the eight slice scan
+  inputs that the top's stitching rewires. The port registers stand
+  32.8 ps from their mean at SS against 30 (`make clock-skew`). The
+  first run ended SIGNOFF FAIL, partly on pending rows written for T15
+  that no longer failed; those were removed and the clock slew row
+  added (runs/top_t18_route.rst).
+- At 30 um, the spine had no room in row 1's pin band for the station,
+  the buses to rows 2 and 3 and their repeaters: every route after the
+  global route stage's repair undid it (runs T17 to T19), and T15 left
+  94 markers and 24 shorts there. The repair stage on the routed top
+  (`make top-eco`, runs E6, T16, E7) stays outside the chain to GDS.
 
 The RTL is frozen at commit 9506f99.
 
@@ -91,23 +65,26 @@ slice runs (commits f1e67eb and deb9675), T12 the top before T13 (commit
 on T15 (`signoff run signoff/lsic_top.toml -j 12 --record`, recorded in
 runs/signoff.csv); T15 is the flow of commit e3665b6, taken from T14's
 tree stage, and the figures equal those of a first whole run of T15
-through a configuration copy.
+through a configuration copy. Top figures marked T20 come from the
+top's whole sign-off run on T20 (`signoff run signoff/lsic_top.toml -j 12
+--record`, recorded in runs/signoff.csv), the top with a 40.8 um spine
+channel from its floorplan (runs/top_t18_route.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice setup at SS, routed | WNS at least 0 | -18.3 ps, 1 endpoint (open); S22 -181.8 ps on 103, S21 -67.5 ps on 6 | S23 |
 | Slice hold at SS, TT and FF, routed | WNS at least 0 | -44.7 ps at SS, -68.8 ps at TT, -82.3 ps at FF on 304 endpoints (open), as S22; S21 -193.5, -196.5 and -193.3 ps | S23 |
-| Top setup at SS, routed | WNS at least 0 | -622.1 ps, 8 endpoints, 1.316 ns in all, the worst through a row 1 station gate that drives 90.7 fF of spine wire into slice 3; outputs scan_out[0] and [1] -199.6 ps (open); T13 -351.9 ps on 12 | T15 |
-| Top hold at SS, TT and FF, routed | WNS at least 0 | met at SS and TT, -8.4 ps at FF on 152 endpoints, the core link inputs into north 0 (open); T13 -8.2 ps at TT, -12.4 ps at FF | T15 |
-| North-station and L2-port clock arrival | within 30 ps of their mean | up to 42.9 ps from the port registers' mean at SS and 33.0 ps at FF (over): the L2-port registers' mean lies 43.6 ps (SS) and 29.2 ps (FF) before the north stations'; sign-off's port skew passes (`make clock-skew` on T15's sign-off netlist and parasitics); T13 37.4 and 22.2 ps | T15 |
+| Top setup at SS, routed | WNS at least 0 | +32.9 ps, outputs included (met); T15 -622.1 ps on 8 endpoints and -199.6 ps at scan_out[0] with a 30 um spine | T20 |
+| Top hold at SS, TT and FF, routed | WNS at least 0 | +4.6 ps, both modes (met); T15 -8.4 ps at FF on 152 endpoints | T20 |
+| North-station and L2-port clock arrival | within 30 ps of their mean | up to 32.8 ps from the port registers' mean at SS (over) and 27.4 ps at FF: the L2-port registers' mean lies 33.8 ps before the north stations' at SS; sign-off's port skew passes (`make clock-skew` on T20's sign-off netlist and parasitics); T15 42.9 and 33.0 ps | T20 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
 | Die, channels between rows | at most 10 um | 241.16 x 654.48 um (157,837 um2) with a 40.82 um spine channel, 2.70 um channels; 230.36 x 654.48 um (150,769 um2) at 30.02 um up to T19 | T20; C2, T13 |
 | Slice routing | no marker | 4 markers after 33 detailed route passes, none a short (open); S21 11 with 2 shorts | S22, S23 |
 | Slice static IR drop | 0.5% | VDD 2.53%, VSS 7.79% with straps over every macro, worst at the north macros (open; the limit's macro power misstates the requirements) | S23 |
 | Slice DRC and LVS | as the limits say | DRC 2 markers of M4 spacing at one place (open), on the 36 of 150 windows that the command samples; LVS clean | S22, S23 |
-| Top routing | no marker | 94 markers and 24 shorts after 10 detailed route passes, at the top of row 1's spine (x 103 to 106, y 462 to 468 um) and at row 0's station (x 111 to 116, y 604 to 613 um), where the slices' pins enter (open); T13 245 and 32 | T15 |
-| Top DRC and LVS | as the limits say | DRC 51,723 markers in 8 rules in the spine, on the 317 of 1,584 windows that the command samples (open); LVS 13 shorts (open); T13 51,735 and 25 | T15 |
-| Top static IR drop | 2% | VDD passes, VSS 2.0036% at slice 5 (open), with M8 straps every 10.8 um; T12 VDD 6.76%, VSS 2.80% | T13, T15 |
+| Top routing | no marker | 1 marker after 10 detailed route passes, M3 spacing to a VDD rail in the north band, no short (open); T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T20 |
+| Top DRC and LVS | as the limits say | DRC 62,796 markers in 7 rules, most M5 bends and even width multiples where the router jogs M5 in the spine (open); LVS 1 short traced through metal where the database has none (open); T15 51,723 and 13 | T20 |
+| Top static IR drop | 2% | VDD passes, VSS 2.1481% at slice 5 (open), with M8 straps every 10.8 um; T15 2.0036% | T20 |
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -1,072.8 ps at SS (the station gate's path of the top's worst setup, into slice 3's request_addr[37]), -58.1 ps at FF; hold -37.5 ps at SS, -79.9 ps at FF; shift: setup +1,189.0 ps, hold -79.9 ps; budgets exceeded in all eight contexts, 3 to 42 ports a slice at SS, 17 to 130 at FF (open); T13 with S23: func -542.2 and -79.6 ps | `make flat-timing` on T15 with S23 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
@@ -118,7 +95,7 @@ through a configuration copy.
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
 | Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,678 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T15 and T13 with S23; T12 with S22 too), and the broken-chain copy fails on chain 5 alone (T13) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
-| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 42.9 ps (SS) and 33.0 ps (FF) of their mean (over 30: the report fails), clk_core registers spread 87.4 ps (SS), clk_axi 3.7 ps, the slices' registers 977.7 to 1,175.8 ps at SS; T13 37.4 and 22.2 ps | `make clock-skew` on S23's and T15's sign-off netlists |
+| Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 32.8 ps (SS) and 27.4 ps (FF) of their mean (over 30 at SS: the report fails), clk_core registers spread 107.8 ps (SS), clk_axi 4.9 ps, the slices' registers 807.8 to 1,057.5 ps at SS; T15 42.9 and 33.0 ps | `make clock-skew` on S23's and T20's sign-off netlists |
 
 ## Open items
 
@@ -144,62 +121,37 @@ through a configuration copy.
   analysis takes each fakeram at its view's own 2.28 mW plus the limits'
   figure, so a tag way counts 2.9 mW where the statement of work takes
   0.6 mW.
-- Top routing (run T15): 94 markers and 24 shorts after ten passes
-  (T13: 245 and 32), in two places: the top of row 1's spine and row
-  0's station beside slices 0 and 1. Both are where the slices' pins
-  enter: 474 of a slice's 509 signal pins lie on the 47 um of its spine
-  edge above the bank row and none beside the banks, whose M1 to M4
-  blockage reaches the edge, so each row station packs beside that band
-  with the spine's repeaters (T13: 60 to 75 % of the spine's 10 um bins
-  there, the stations' middles under 7 %). The top's placement settings
-  cannot spread what the slice's pins gather; the slice's pin plan
-  needs pins along the whole edge, on a layer that crosses the banks,
-  and a new slice run. lvs finds 13 shorts (T13: 25), and drc 51,723 markers in 8 rules
-  on the 317 windows that it samples, most in the spine (T13: 51,735).
-- Top timing (run T15): setup -622.1 ps at SS on 8 endpoints, the worst
-  from u_row1/req_addr[77] through a station gate (u_row1/_1047_) that
-  drives 90.7 fF of spine wire at 1.49 ns of slew into slice 3's
-  core_req_addr[37]; the repair at global route read that net lighter.
-  Output setup -199.6 ps at scan_out[0] and [1]: each chain ends in its
-  slice's last chain, and on T13 the slice's clock (773.6 ps), its clock
-  to scan_out[3] (742.8 ps) and 329 ps of spine wire to the south edge
-  meet an output budget of 650 ps. The chains of commit c340e5e end on
-  a south band flip-flop instead (run T17, not yet routed); chains that
-  started in the slice, as the RTL strings them, missed scan_in's budget
-  into slice 0 by 105.5 and 114.6 ps on global route (runs T17a, T17b). Hold
-  -8.4 ps at FF on 152 endpoints, the core link inputs into north 0.
-  The setup false paths into SI within each clock
-  (constraints/lsic_top_scan.sdc, proved by `make scan-si-proof`) took
-  the scan paths out (T13: most of its 12 failing endpoints). The
-  repair stage on the routed top (`make top-eco`, runs E6 and T16)
-  takes setup to -198.6 ps and hold to +5.1 ps before its route; its
-  global route of the whole repaired top ended with 63 overflows (run
-  T16), and the stage stays outside the chain until a routed result of
-  it passes. The global route stage's own repair does not survive its
-  route either: the hold repair's trials rebuild hundreds of cells in
-  row 1's station, and the incremental route after it detours their
-  nets around the full pin band (runs T17, T18 and T19: setup -3,301.4,
-  -5,757.7 and -3,540.2 ps after a repair that ended near 0), while a
-  whole new route leaves 1,600 overflowing gcells there and breaks hold
-  by 72.4 ps (T19). With the spine channel widened from 30.0 to 40.8 um
-  (run T20) the first global route needs two rounds in place of
-  seventeen, and the stage ends at setup -0.0 ps and hold +17.2 ps after
-  its incremental route (runs/top_t18_route.rst).
-- Top clocks: sign-off's clocks check passes on T15 (clock slew and
-  port skew), but the project's skew report (`make clock-skew`) finds
-  the port registers up to 42.9 ps from their mean at the slow corner
-  and 33.0 ps at the fast one, over the 30 ps of the target (review
-  finding R10): the L2-port registers' mean lies 43.6 ps before the
-  north stations' at the slow corner (T13: 37.4 and 22.2 ps). Commit
-  c340e5e pads the L2 port 40 ps later on global route; in run T17 the
-  north stations' branch already came out 170.9 ps after the south
-  band on global route (T15: 33.7 ps), and row 1's registers spread
-  over 164.7 ps, so the tree's nets near the top of the die need a
-  route of their own ahead of the signal nets, or a spine with room
-  (runs/top_t17_scan.rst). With the clock nets on M6 and M7 (run T19)
-  every group came 60 to 70 ps earlier and row 1's spread fell to 114
-  ps, but the north stations still came 159 ps after the south band.
-- Top IR drop: VSS 2.0036 % against 2 %, VDD passes (T13, T15).
+- Top routing, DRC and LVS (run T20): one marker after the ten detailed
+  route passes (M3 spacing to a VDD rail in the north band), no routing
+  short. At a 30 um spine (runs T13 to T19) the rows' pin bands, where
+  474 of a slice's 509 signal pins enter, had no room for the station,
+  the passing buses and their repeaters: T15 left 94 markers and 24
+  shorts there, and every route after the global route stage's repair
+  undid it (runs/top_t18_route.rst). The 40.8 um spine routes with room
+  to spare. drc finds 62,796 markers in 7 rules, most of them M5 bends
+  and even width multiples where the router jogs M5 between its tracks
+  in the spine, and lvs one short traced through metal where the
+  database has none, as in T12 to T15.
+- Top timing (run T20): setup +32.9 ps and hold +4.6 ps at sign-off in
+  both modes, the chains ending on a south band flip-flop beside
+  scan_out (commit c340e5e). Electrical slew misses on 53 pins at SS
+  (worst 413.5 ps) and 1 or 2 at TT and FF, long nets that nothing
+  repairs after the global route stage; clock slew 140.4 ps at TT on 8
+  clock pins of row 3's response registers (T15 passed), not yet
+  traced. The repair stage on the routed top (`make top-eco`) stays
+  outside the chain to GDS.
+- Top clocks (run T20): the project's skew report (`make clock-skew`)
+  finds the port registers up to 32.8 ps from their mean at the slow
+  corner, over the 30 ps of the target (review finding R10), and 27.4
+  ps at the fast one. The L2 port's registers (mean 824.5 ps) come 33.8
+  ps before the north stations' (858.3 ps) at the slow corner, although
+  the global route stage padded the L2 port 43 ps after the north
+  stations on its own parasitics (TOP_L2_ROUTE_BIAS of 40 ps): the
+  routed trunk to the north is about 77 ps slower than global route
+  estimates it (T15: 43.6 ps with the clock on M4 to M7). Sign-off's own
+  port skew passes; its clock slew misses on 8 pins (above).
+- Top IR drop: VSS 2.1481 % against 2 % at slice 5, VDD passes (T20;
+  T15 2.0036 %).
 - Flat timing (`make flat-timing` on T15's and S23's sign-off netlists
   and parasitics): func setup -1,072.8 ps at the slow corner, the path
   of the top's worst setup through the station gate into slice 3's
