@@ -85,7 +85,7 @@ channel from its floorplan (runs/top_t18_route.rst).
 | Top routing | no marker | 1 marker after 10 detailed route passes, M3 spacing to a VDD rail in the north band, no short (open); T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T20 |
 | Top DRC and LVS | as the limits say | DRC 62,796 markers in 7 rules, most M5 bends and even width multiples where the router jogs M5 in the spine (open); LVS 1 short traced through metal where the database has none (open); T15 51,723 and 13 | T20 |
 | Top static IR drop | 2% | VDD passes, VSS 2.1481% at slice 5 (open), with M8 straps every 10.8 um; T15 2.0036% | T20 |
-| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -1,072.8 ps at SS (the station gate's path of the top's worst setup, into slice 3's request_addr[37]), -58.1 ps at FF; hold -37.5 ps at SS, -79.9 ps at FF; shift: setup +1,189.0 ps, hold -79.9 ps; budgets exceeded in all eight contexts, 3 to 42 ports a slice at SS, 17 to 130 at FF (open); T13 with S23: func -542.2 and -79.6 ps | `make flat-timing` on T15 with S23 slices |
+| Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -18.3 ps at SS (inside the slices, as the slice alone), +259.8 ps at FF; hold -38.1 ps at SS, -79.6 ps at FF, the worst paths inside the slices' chunk queues (the slice alone -44.7 and -82.3 ps); shift: setup +1,197.8 ps, hold -79.6 ps; budgets exceeded in all eight contexts, 2 or 3 ports a slice at SS (first scan_in[0], which the top's stitching feeds from a station register), 4 to 59 at FF (open); T15 func -1,072.8 ps | `make flat-timing` on T20 with S23 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
 | SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.6% (3,535 of 33,420 cells in its final database, fill and taps aside; T13 10.7%); with eight S23 slices 9.9% | S23, T15 |
@@ -152,13 +152,13 @@ channel from its floorplan (runs/top_t18_route.rst).
   port skew passes; its clock slew misses on 8 pins (above).
 - Top IR drop: VSS 2.1481 % against 2 % at slice 5, VDD passes (T20;
   T15 2.0036 %).
-- Flat timing (`make flat-timing` on T15's and S23's sign-off netlists
-  and parasitics): func setup -1,072.8 ps at the slow corner, the path
-  of the top's worst setup through the station gate into slice 3's
-  request_addr[37] (T13: -542.2 ps), -58.1 ps at the fast one; hold
-  -37.5 ps at the slow corner and -79.9 ps at the fast one; the slice
-  port budgets are exceeded in all eight contexts (3 to 42 ports a
-  slice at the slow corner, 17 to 130 at the fast one).
+- Flat timing (`make flat-timing` on T20's and S23's sign-off netlists
+  and parasitics): func setup -18.3 ps at the slow corner, the slice's
+  own miss (T15: -1,072.8 ps through a row 1 station gate); hold -38.1
+  ps at the slow corner and -79.6 ps at the fast one, the worst paths
+  inside the slices' chunk queues; the slice port budgets are exceeded in all eight
+  contexts (2 or 3 ports a slice at the slow corner, 4 to 59 at the
+  fast one).
 - `make signoff` has not been run whole: the slice to GDS, the top to
   GDS, both sign-off runs and the own checks take about five hours on
   this machine, and their steps were run one by one (runs S23, T13).
