@@ -221,30 +221,33 @@ Slack
 The flat slack of each bus comes from the flat run with extracted
 parasitics across both levels (``make flat-buses``, which runs
 ``scripts/flat_buses.tcl`` in the flat timing session of the top in
-functional mode at the slow corner): the routed top of run T15 with the
-final netlist and SPEF of slice run S23 under each slice instance,
-propagated clocks (pointed at T15's sign-off netlist and parasitics
-with ``SIGNOFF_OUT``). It is the worst setup slack over the four rows,
-with the row that has it. The figures of runs T13 (with S23) and T12
-(with S22) and the placed figures of run C2 stand beside it.
+functional mode at the slow corner): the routed top of run T20 (40.8
+um spine channel) with the final netlist and SPEF of slice run S23
+under each slice instance, propagated clocks, on T20's sign-off netlist
+and parasitics. It is the worst setup slack over the four rows, with
+the row that has it. The figures of runs T15 and T13 (30 um spine,
+with S23) and the placed figures of run C2 stand beside it.
 
-=================  ==================  ==================  ==================  ==================
-Bus                Flat, T15 (ps)      Flat, T13 (ps)      Flat, T12 (ps)      Placed, C2 (ps)
-=================  ==================  ==================  ==================  ==================
-core request       +173.0 (row 3)      +254.6 (row 3)      +318.3 (row 3)      +603.5 (row 3)
-response credit    +246.9 (row 1)      +508.2 (row 3)      +304.7 (row 3)      +603.0 (row 3)
-core response      -88.0 (row 1)       +94.8 (row 1)       +4.4 (row 1)        +587.5 (row 3)
-request credit     +472.1 (row 3)      +324.6 (row 3)      +324.8 (row 1)      +617.3 (row 3)
-fill request       +52.7 (row 0)       +75.6 (row 0)       -20.8 (row 0)       +277.8 (row 0)
-fill grant         +323.7 (row 0)      +232.3 (row 0)      +180.6 (row 0)      +542.1 (row 1)
-fill response      +197.4 (row 1)      +64.7 (row 0)       +95.3 (row 0)       +409.1 (row 1)
-fill valid         +284.2 (row 0)      +254.6 (row 0)      +348.7 (row 0)      +409.1 (row 1)
-controls           +474.0 (row 0)      +268.4 (row 0)      +484.0 (row 0)      +626.7 (row 0)
-events             +408.0 (row 0)      +458.6 (row 0)      +343.7 (row 0)      +620.1 (row 0)
-core reset         +317.0              +194.8              +307.9              +408.5
-station to slice   -1,072.8 (row 1)    -542.2 (row 1)      -678.6 (row 1)      +225.4 (row 2)
-slice to station   +4.3 (row 1)        +65.8 (row 1)       +251.5 (row 0)      +1,323.3 (row 0)
-=================  ==================  ==================  ==================  ==================
+Every bus meets in T20's flat run, the closest the fill request
+(+55.1 ps, row 0) and station to slice (+101.1 ps, row 0).
+
+=================  =================  =================  =================  =================
+Bus                Flat, T20 (ps)     Flat, T15 (ps)     Flat, T13 (ps)     Placed, C2 (ps)
+=================  =================  =================  =================  =================
+core request       +309.6 (row 3)     +173.0 (row 3)     +254.6 (row 3)     +603.5 (row 3)
+response credit    +401.9 (row 3)     +246.9 (row 1)     +508.2 (row 3)     +603.0 (row 3)
+core response      +380.7 (row 3)     -88.0 (row 1)      +94.8 (row 1)      +587.5 (row 3)
+request credit     +449.3 (row 3)     +472.1 (row 3)     +324.6 (row 3)     +617.3 (row 3)
+fill request       +55.1 (row 0)      +52.7 (row 0)      +75.6 (row 0)      +277.8 (row 0)
+fill grant         +460.3 (row 0)     +323.7 (row 0)     +232.3 (row 0)     +542.1 (row 1)
+fill response      +299.6 (row 0)     +197.4 (row 1)     +64.7 (row 0)      +409.1 (row 1)
+fill valid         +207.7 (row 0)     +284.2 (row 0)     +254.6 (row 0)     +409.1 (row 1)
+controls           +559.7 (row 0)     +474.0 (row 0)     +268.4 (row 0)     +626.7 (row 0)
+events             +356.9 (row 0)     +408.0 (row 0)     +458.6 (row 0)     +620.1 (row 0)
+core reset         +274.7             +317.0             +194.8             +408.5
+station to slice   +101.1 (row 0)     -1,072.8 (row 1)   -542.2 (row 1)     +225.4 (row 2)
+slice to station   +350.1 (row 0)     +4.3 (row 1)       +65.8 (row 1)      +1,323.3 (row 0)
+=================  =================  =================  =================  =================
 
 Two buses miss in T15's flat run: station to slice (-1,072.8 ps), row
 1's req_addr[77] register into slice 3's request_addr[37] through a
@@ -259,9 +262,9 @@ worst sign-off setup path; T12's miss on this bus was row 1's response
 data register, whose QN drove 72 fF). The fill request now meets
 (+75.6 ps). Against the placed figures (ideal clocks, placement
 parasitics) every bus lost time on the routed top with propagated
-clocks. Hold is not in this table: T15's flat run's worst hold is -79.9
-ps at the fast corner (T13: -79.6 ps), about the slices' own worst
-(-82.3 ps, in the chunk queue).
+clocks. Hold is not in this table: T20's flat run's worst hold is -79.6
+ps at the fast corner (T15: -79.9 ps, T13: -79.6 ps), inside the slices'
+chunk queues, about the slices' own worst (-82.3 ps).
 
 Generation
 ==========
