@@ -188,7 +188,10 @@ die area                               150,769 um2                  157,837 um2
 
 The run ended SIGNOFF FAIL with 19 checks passed, partly on pending rows
 written for T15 that no longer failed; those rows were taken out, the
-new misses (clock slew) written in, and the run repeated (below). The
+new misses (clock slew) written in, and the run repeated (``--out
+build/signoff_t20b``, -j 8, recorded): SIGNOFF OPEN, 20 checks passed,
+with equiv, rtl, routing, ir, drc, lvs, clocks, electrical and levels
+open, the figures as above. The
 drc markers are mostly M5 bends and even width multiples where the
 router jogs M5 between its tracks in the spine (first at x 115 to 127,
 y 476 to 484 um), which the wider spine did not remove. The L2 port's

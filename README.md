@@ -42,8 +42,9 @@ signoff/pending with its figure and cause.
   inputs that the top's stitching rewires. The port registers stand
   32.8 ps from their mean at SS against 30 (`make clock-skew`). The
   first run ended SIGNOFF FAIL, partly on pending rows written for T15
-  that no longer failed; those were removed and the clock slew row
-  added (runs/top_t18_route.rst).
+  that no longer failed; with those removed and the clock slew row
+  added, the run repeated ended SIGNOFF OPEN with 20 checks passed
+  (runs/top_t18_route.rst).
 - At 30 um, the spine had no room in row 1's pin band for the station,
   the buses to rows 2 and 3 and their repeaters: every route after the
   global route stage's repair undid it (runs T17 to T19), and T15 left
@@ -88,7 +89,7 @@ channel from its floorplan (runs/top_t18_route.rst).
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup -18.3 ps at SS (inside the slices, as the slice alone), +259.8 ps at FF; hold -38.1 ps at SS, -79.6 ps at FF, the worst paths inside the slices' chunk queues (the slice alone -44.7 and -82.3 ps); shift: setup +1,197.8 ps, hold -79.6 ps; budgets exceeded in all eight contexts, 2 or 3 ports a slice at SS (first scan_in[0], which the top's stitching feeds from a station register), 4 to 59 at FF (open); T15 func -1,072.8 ps | `make flat-timing` on T20 with S23 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
-| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.6% (3,535 of 33,420 cells in its final database, fill and taps aside; T13 10.7%); with eight S23 slices 9.9% | S23, T15 |
+| SLVT share | at most 35% of cells | slice 9.8% (2,739 of 27,958 final cells); the top's own 10.5% (3,535 of 33,774 cells in its final database, fill and taps aside; T15 10.6%); with eight S23 slices 9.9% | S23, T20 |
 | Slice size | about 24,000 cells | 25,427 cells after synthesis | S10, S13 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
