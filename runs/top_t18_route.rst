@@ -199,3 +199,13 @@ registers came 33.8 ps before the north stations' at the slow corner,
 although the stage padded them 43 ps after on global route parasitics:
 the routed trunk to the north is about 77 ps slower than global route
 estimates it, so TOP_L2_ROUTE_BIAS of 40 ps falls short.
+
+Scan shift on T20's final netlists with S23's (``make
+scan-check-top-final``, Icarus, 90 minutes): the 8 chains of 5,675 to
+5,679 flip-flops and 6 lockup latches each shift exactly their length.
+The broken-chain copy (``make test-scan-check-top-final``, the SI pin
+100 flip-flops before scan_out[5] tied low) fails on chain 5 alone (54
+of 116 bits wrong) and passes on the other seven. The same two checks
+ran first on T17's global route netlist, where the old 300-deep cut
+reached the slice (FLW-7041) and the 100-deep one failed on chain 5
+alone.

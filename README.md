@@ -95,7 +95,7 @@ channel from its floorplan (runs/top_t18_route.rst).
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
 | No control output unknown after reset | none | none at either level | `make reset-x-check` |
-| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,678 flip-flops and 7 lockup latches each through the top's and the slices' final netlists, pass (T15 and T13 with S23; T12 with S22 too), and the broken-chain copy fails on chain 5 alone (T13) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
+| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22 and S23); top: 8 chains of 5,675 to 5,679 flip-flops and 6 lockup latches each, from scan_in through the top's shares, the slice and the south band's share to scan_out, through the top's and the slices' final netlists, pass (T20 with S23), and the broken-chain copy (cut 100 flip-flops before scan_out[5]) fails on chain 5 alone (T20) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
 | Clock insertion delay and skew | report | slice registers 333.1 to 517.9 ps at SS (mean 406.2, spread 184.8 ps) and 186.9 to 336.8 ps at FF (spread 149.9 ps), memories within 47.1 ps; top: port registers (1,879) within 32.8 ps (SS) and 27.4 ps (FF) of their mean (over 30 at SS: the report fails), clk_core registers spread 107.8 ps (SS), clk_axi 4.9 ps, the slices' registers 807.8 to 1,057.5 ps at SS; T15 42.9 and 33.0 ps | `make clock-skew` on S23's and T20's sign-off netlists |
 
 ## Open items
