@@ -80,6 +80,9 @@ T19     top    global route    -73.9     -235         -72   1,600     -      230
 C20     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T20     top    GDS             +32.9     0            +5    0         1      241.2 x 654.5     top_t18_route.rst
 C21     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C22     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C23     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C24     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -190,4 +193,6 @@ that commit 9043545 brings to main with a comment); its WNS, TNS and
 hold are its whole sign-off run's, its overflow that of its first
 global route, its markers those after detailed route pass 10. C21 is
 CI on a clean clone of commit 9043545: nine of nine steps passed in
-16.6 minutes.
+16.6 minutes. C22 (commit 797b1d5), C23 (commit 8e1594b) and C24
+(commit d3a1efb) are CI on clean clones beside other runs: nine of nine
+steps passed in 19.3, 17.3 and 16.5 minutes.
