@@ -29,6 +29,26 @@ test-reset-x-check:
 	grep "^FAIL reset-x lsic_slice" $(OWN_CHECKS)/reset_x_bad.log
 
 # ===================================================================
+# Directed bench runs outside the sign-off bench
+# ===================================================================
+
+# Sign-off takes twelve runs of each level's bench at most, and both
+# levels already have twelve, so these directed runs of the same benches
+# are own checks on the RTL. The slice run at FILL_BUFFERS = 1 cannot be a
+# sign-off run at all, since the netlists have the parameter fixed at 3.
+bench_check = scripts/bench_check.sh $(1) $(OWN_CHECKS)/$(2) $(3)
+
+.PHONY: fill-once-check slice-directed-check top-directed-check
+fill-once-check:
+	BENCH_FILL_BUFFERS=1 $(call bench_check,lsic_slice,bench_slice_fill_once,fill_once)
+
+slice-directed-check:
+	$(call bench_check,lsic_slice,bench_slice_directed,translation repair carry)
+
+top-directed-check:
+	$(call bench_check,lsic_top,bench_top_directed,fill_once translation axi_responses)
+
+# ===================================================================
 # Via cells of the slice's GDS
 # ===================================================================
 
@@ -306,5 +326,6 @@ signoff:
 	$(MAKE) top-final SLICE_VIEW_STAGE=final || status=1; \
 	signoff run signoff/lsic_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) scan-check-top-final scan-si-proof || status=1; \
-	$(MAKE) reset-x-check flat-timing clock-skew || status=1; \
+	$(MAKE) reset-x-check fill-once-check slice-directed-check top-directed-check || status=1; \
+	$(MAKE) flat-timing clock-skew || status=1; \
 	exit $$status

@@ -118,6 +118,15 @@ set_input_delay 0 -clock clk_axi [get_ports rst_axi_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_axi_n] -to $axi_reset_stage
 set_false_path -hold -from [get_ports rst_axi_n] -to $axi_reset_stage
 
+# The register reset also gates axi_rvalid and axi_bvalid, so that both
+# are low from the first clk_axi edge of a reset: bounded to one clk_axi
+# period less the output budget. At its rise both done flops have been
+# held cleared by the synchronized reset, so the valids do not move with
+# it and the path has no hold check.
+set axi_valids [get_ports {axi_rvalid axi_bvalid}]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_axi_n] -to $axi_valids
+set_false_path -hold -from [get_ports rst_axi_n] -to $axi_valids
+
 
 # ===================================================================
 # Scan inputs outside the shift mode

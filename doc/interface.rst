@@ -88,18 +88,18 @@ Clocks, resets and test
 
 The table below lists the remaining ports, all on the south edge.
 
-=============  ===  =====  ================================================
-Port           Dir  Width  Meaning
-=============  ===  =====  ================================================
-``clk_core``   in   1      core clock, 1.25 ns
-``clk_axi``    in   1      register clock, 2.5 ns, divided from ``clk_core``
-``rst_core_n`` in   1      core reset, active low, asynchronous
-``rst_axi_n``  in   1      register reset, active low, asynchronous
-``scan_en``    in   1      scan shift enable
-``test_mode``  in   1      test mode
-``scan_in``    in   8      scan chain inputs
-``scan_out``   out  8      scan chain outputs
-=============  ===  =====  ================================================
+==============  ===  =====  ================================================
+Port            Dir  Width  Meaning
+==============  ===  =====  ================================================
+``clk_core``    in   1      core clock, 1.25 ns
+``clk_axi``     in   1      register clock, 2.5 ns, divided from ``clk_core``
+``rst_core_n``  in   1      core reset, active low, asynchronous, held low for at least five ``clk_core`` cycles
+``rst_axi_n``   in   1      register reset, active low, asynchronous, held low for at least three ``clk_axi`` cycles
+``scan_en``     in   1      scan shift enable
+``test_mode``   in   1      test mode
+``scan_in``     in   8      scan chain inputs
+``scan_out``    out  8      scan chain outputs
+==============  ===  =====  ================================================
 
 Slice ports
 ===========
@@ -177,18 +177,18 @@ Registers
 =========
 
 The register map is given in the table below. Every register is 32 bits
-wide. A read of an address with no register returns zero, and a write to it
-is ignored. Every response is OKAY.
+wide, and address bits [1:0] are ignored. A read of an address with no
+register returns zero, and a write to it is ignored. Every response is OKAY.
 
-==============================  ======  ======  ====================  ===========
-Address                         Name    Access  Fields                Reset
-==============================  ======  ======  ====================  ===========
-0x000                           ID      RO      [31:0] 0x4C534943     0x4C534943
-0x004                           CONTROL RW      [7:0] enable, slice i  0x000000FF
-0x008                           INVAL   WO      [7:0] invalidate       0
-0x00C                           STATUS  RO      see below              0
-0x100 + 16 i + 4 k              COUNT   RW      [31:0] event count     0
-==============================  ======  ======  ====================  ===========
+==============================  =======  ======  =====================  ===========
+Address                         Name     Access  Fields                 Reset
+==============================  =======  ======  =====================  ===========
+0x000                           ID       RO      [31:0] 0x4C534943      0x4C534943
+0x004                           CONTROL  RW      [7:0] enable, slice i  0x000000FF
+0x008                           INVAL    WO      [7:0] invalidate       0
+0x00C                           STATUS   RO      see below              0x00000300
+0x100 + 16 i + 4 k              COUNT    RW      [31:0] event count     0 after a core reset
+==============================  =======  ======  =====================  ===========
 
 STATUS bit 0 is 1 when the core clock domain is out of reset, and bits [10:8]
 give ``FILL_BUFFERS``. In the counter address, ``k`` is 0 for hits, 1 for
@@ -197,9 +197,9 @@ event pulses and wraps. A write loads the written bytes two core cycles
 after the write is taken, keeps the bytes whose strobes are clear, and
 loses an event in that cycle. A write of 1 to an INVAL bit invalidates that
 slice's cache, and INVAL reads zero. CONTROL and INVAL take only byte 0.
-The write response follows in the ``clk_axi`` cycle after both the address
-and the data are held, and read data two ``clk_axi`` cycles after the read
-address.
+The write response follows two ``clk_axi`` cycles after the later of the
+address and data handshakes, and read data two ``clk_axi`` cycles after the
+read address handshake.
 
 Concurrent requests
 ===================
@@ -207,20 +207,20 @@ Concurrent requests
 The table below gives the outcome wherever two requests can meet on one
 address or resource.
 
-===============================================  ==============================================
-Case                                             Outcome
-===============================================  ==============================================
-invalidation while a fill is outstanding         the line is not installed; later requests fetch it again
-invalidation while a translation is outstanding  the answer is dropped and the translation repeated
-install against a read of the same bank          the read goes first; the install waits
-install of a line against a lookup of the victim the lookup misses from the cycle the victim's valid bit clears
-two misses to one line                           one fill; the second waits on the first's buffer
-new request against a running stream             the stream ends at a bundle boundary; undelivered bundles are dropped
-core reset in mid-traffic                        all links idle until the reset ends; credits are sent afresh
-AXI reset in mid-traffic                         the cache keeps running; registers return to reset values
-AXI access to a counter during a core reset      reads zero; a write is ignored
-response credits at zero                         no bundle is sent; the stream waits
-response credits at their maximum (8)            a ninth credit from the core is an error and is not counted
-L2 credits at zero                               the fabric sends no beat
-AXI write and read in the same cycle             both are served; their order is free
-===============================================  ==============================================
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+invalidation while a fill is outstanding          the line is not installed; later requests fetch it again
+invalidation while a translation is outstanding   the answer is dropped and the translation repeated
+install against a read of the same bank           the read goes first; the install waits
+install of a line against a lookup of the victim  the lookup misses from the cycle the victim's valid bit clears
+two misses to one line                            one fill; the second waits on the first's buffer
+new request against a running stream              the stream ends at a bundle boundary; undelivered bundles are dropped
+core reset in mid-traffic                         the links can still complete transfers in the first five core cycles after ``rst_core_n`` falls, then stay idle until the reset ends; credits are sent afresh
+AXI reset in mid-traffic                          the cache keeps running; the ``clk_axi`` registers return to their reset values and the counters keep counting
+AXI access to a counter during a core reset       reads zero; a write is ignored
+response credits at zero                          no bundle is sent; the stream waits
+response credits at their maximum (8)             a ninth credit from the core is an error and is not counted
+L2 credits at zero                                the fabric sends no beat
+AXI write and read in the same cycle              both are served; their order is free
+================================================  ==============================================

@@ -78,12 +78,14 @@ start (``addr``), a 6-bit warp tag (``tag``) and a 2-bit stream number
 after that address in order, one for each cycle while it holds response
 credits and its lines hit. Bundle ``k`` of a stream holds instructions
 ``2k`` and ``2k+1`` of the stream, slot 0 in bits [63:0] and slot 1 in bits
-[127:64]. Every bundle carries the tag and stream number of its request.
+[127:64]. Every bundle carries the tag and stream number of its request. A
+stream past the top of the address space continues at address 0.
 
 A stream runs until the next request, a fault or a fill error. The next
 request ends the current stream at a bundle boundary. A bundle that has left
-the slice remains valid, and every bundle of the old stream that is still
-inside the slice is discarded. The core can discard old bundles that were
+the slice remains valid. Bundles of the old stream can still leave the slice
+in the two cycles after the new request reaches it, and every later bundle of
+the old stream is discarded. The core can discard old bundles that were
 already on the spine by their stream number, and still returns their
 credits.
 
@@ -95,7 +97,8 @@ lies on a page whose translation denies execution or whose translation or
 line fill returned an error. Slot 1 also faults when slot 0 does. A faulting
 slot carries all zeros. A bundle with either fault bit set is the last one of
 its stream. A slice whose enable bit is clear answers every new request with
-one bundle with both fault bits set.
+one bundle with both fault bits set. Clearing the enable bit does not stop a
+running stream.
 
 Addresses and pages
 -------------------
@@ -150,8 +153,10 @@ execute, PPN, line hit and the way. A line hit updates the set's pseudo-LRU
 bits.
 
 A translation miss sends a translation request (one outstanding for each
-slice). The answer's PPN and execute bit are written into the way that the
-set's replacement bit names, and the lookup is repeated.
+slice). A translation miss on the page of the outstanding translation waits
+on it, so a page is requested once. The answer's PPN and execute bit are
+written into the way that the set's replacement bit names, and the lookup is
+repeated. The replacement bit names the way less recently hit or written.
 
 Hit pipeline
 ------------
@@ -203,16 +208,18 @@ read, so sequential hits never wait.
 A line that misses stops the fetcher at that line. The fetcher waits on the
 fill buffer of the line, then repeats the lookup, which hits. A line on a
 faulting page, or whose fill returned an error, enters the queue as fault
-chunks, which carry no data and all-ones masks. A line miss that has not
-yet been given a fill buffer when its stream ends sends no fill request.
+chunks, which carry no data and all-ones masks. A line or translation miss
+that has not yet been given a fill buffer or the translation slot when its
+stream ends sends no request.
 
 Chunk queue and aligner
 -----------------------
 
-The chunk queue holds six chunks. The aligner works on a window of the two
-chunks at its head (16 parcels) with a parcel pointer ``p`` into the first.
-In one cycle it finds the next two set start bits after ``p`` (``s1`` and
-``s2``), extracts the two raw instructions at ``p`` and ``s1``, and moves the
+The chunk queue holds six chunks. How far the fetcher reads ahead of a
+stalled aligner is free. The aligner works on a window of the two chunks at
+its head (16 parcels) with a parcel pointer ``p`` into the first. In one
+cycle it finds the next two set start bits after ``p`` (``s1`` and ``s2``),
+extracts the two raw instructions at ``p`` and ``s1``, and moves the
 pointer to ``s2``, popping the head chunk when ``s2`` reaches the second
 chunk. This pointer loop closes in one cycle and reads no length field.
 
@@ -220,8 +227,10 @@ The aligner checks each bundle against the length fields off the loop. With
 ``e0 = p + len(p)`` and ``e1 = s1 + len(s1)``, the start bit at ``p`` must be
 set, ``s1`` must equal ``e0`` and ``s2`` must equal ``e1``. A bundle that fails
 the check is not sent and raises an index miss at the first parcel where the
-mask and the lengths disagree. Positions in fault chunks are not checked, and
-the fault rules apply there instead.
+mask and the lengths disagree. A pointer on a clear start bit raises its
+index miss as soon as its chunk is at the head, without the second chunk.
+Positions in fault chunks are not checked, and the fault rules apply there
+instead.
 
 The aligner issues a bundle only when a response credit is free for it, so
 the expander and the response register never stall.
@@ -238,10 +247,14 @@ boundary in the line from the mask.
 The fill path decodes a line before it is installed, at one instruction a
 cycle, from the entry offset carried from the previous line when the stream
 has read that line's last chunk, otherwise from the demand miss's parcel
-offset. A next-line fill that returns before the stream has read the last
-chunk of the line before it waits for the carried offset while the stream
-stays on that line. Once the stream has left it, the fill is installed with
-an empty known mask.
+offset. A carried offset is confirmed once the aligner's pointer stands on
+a set start bit of the line it was read from, and an index miss before that
+withdraws it. A next-line fill waits for the confirmed offset while its line
+is one of the two after the fetcher's line, or is the fetcher's line itself
+while an index miss has halted the stream or its carried offset is not yet
+confirmed. When the stream moves past the line, or a line miss finds every
+buffer taken, the wait ends and the fill is installed from the offset
+carried into it, or with an empty known mask if there is none.
 
 A stream that reaches a parcel whose start bit does not agree with the length
 fields has an index miss. This covers an unknown parcel, and also a requested
@@ -297,9 +310,9 @@ marks every open fill buffer and the outstanding translation miss. A marked
 buffer takes its beats, is not installed and takes no part in the address
 match, so a request made after the invalidation fetches the line again. A
 marked translation answer is neither installed nor used, and the lookup that
-waited on it repeats the translation. A stream running at the invalidation
-keeps the (at most two) lines it has already looked up and looks up later
-lines afresh.
+waited on it repeats the translation. Where code changed, a stream running
+at the invalidation can deliver the old or the new code of the lines it
+reaches.
 
 Request spacing
 ---------------
@@ -341,9 +354,10 @@ Fill arbiter and L2 port
 ------------------------
 
 The fill arbiter takes one fill request a cycle from the eight row stations
-in round-robin order. The L2 request is ``l2_req_addr`` (PA[39:6] of a line,
-or the VPN for ``l2_req_kind`` = 1) with the id {slice[2:0], buffer[1:0],
-kind}. ``l2_req_ready`` reaches only registers next to the port.
+in ascending round-robin order, starting after the slice last granted. The
+L2 request is ``l2_req_addr`` (PA[39:6] of a line, or the VPN for
+``l2_req_kind`` = 1) with the id {slice[2:0], buffer[1:0], kind}.
+``l2_req_ready`` reaches only registers next to the port.
 
 The L2 response is registered at the port, decoded by its id into a valid
 bit for each slice and broadcast once up the spine to every row. A
@@ -388,12 +402,16 @@ its own domain. The core reset is then staged up the spine, one register in
 the south band and one at each row station or north station, so every row
 leaves reset in the same cycle.
 
-A core reset alone clears the cache, holds all core and L2 links idle and
-clears the event counters, while the AXI port stays usable. An AXI reset
-alone returns the ``clk_axi`` registers to their reset values and leaves the
-cache running. Credits to the core and to the fabric are sent only after the
-receiver has left reset, so no port accepts a transfer while the logic
-behind it is in reset.
+A core reset alone clears the cache and the event counters and brings all
+core and L2 links to idle, while the AXI port stays usable. Credits to the
+core and to the fabric are sent only after the receiver has left reset, so
+no port accepts a transfer while the logic behind it is in reset.
+
+The cores and the L2 fabric are reset with ``rst_core_n`` and drop their
+outstanding requests, beats and credits.
+
+An AXI reset alone returns the ``clk_axi`` registers to their reset values
+and leaves the cache running.
 
 Test
 ----

@@ -164,6 +164,10 @@ class Case:
         self.current = len(self.versions) - 1
         self.op(OP_VERSION, self.current)
 
+    def use_version(self, version):
+        self.current = version
+        self.op(OP_VERSION, version)
+
     def enable(self, value):
         self.op(OP_ENABLE, int(value))
 
@@ -1009,10 +1013,215 @@ def case_random():
     return case
 
 
+# ---------------------------------------------------------------
+# Demand miss beside an outstanding fill of its next line
+# ---------------------------------------------------------------
+
+# Built for FILL_BUFFERS = 1 (make fill-once-check). The first request
+# takes the only buffer for line L+1. The second request misses on L and
+# waits for a buffer, and its lookup of L+1 has missed as well, before the
+# first buffer installs L+1. L+1 must still be filled once.
+def case_fill_once():
+    case = Case("fill_once", 121)
+    vpn = 0xD00
+    case.map(vpn)
+    primer = page_va(vpn) + 0xF000
+    case.place(primer, program_of_length(case.rng, 24))
+
+    trials = []
+    for trial in range(18):
+        frame, group = divmod(trial, 12)
+        line = page_va(vpn) + frame * 0x1000 + 5 * group * 64
+        trials.append((line, case.place(line, program_of_length(case.rng, 3 * 32))))
+
+    case.credit(1)
+    case.fill(30)
+    case.fetch(primer, 2)
+    case.idle()
+
+    # second request at three entries of L, 0 to 20 cycles after the first
+    for trial, (line, starts) in enumerate(trials):
+        in_line = [va for va in starts if va < line + 64]
+        entry = (in_line[0], in_line[len(in_line) // 2], in_line[-1])[trial % 3]
+        case.mark()
+        case.request(next(va for va in starts if va >= line + 64), 0)
+        case.cycles(4 * (trial // 3))
+        case.fetch(entry, 24)
+        case.idle()
+        case.expect_fills(case.pa_line(line), 1)
+        case.expect_fills(case.pa_line(line + 64), 1)
+    return case
+
+
+# ---------------------------------------------------------------
+# Second request on a page whose translation is being installed
+# ---------------------------------------------------------------
+
+# Each trial opens a page that has no translation, then requests another
+# line of it after a spacing swept across the arrival and install of the
+# translation answer. The page is translated once.
+def case_translation():
+    case = Case("translation", 131)
+    trials = []
+    vpn = 0xE00
+    for latency in (4, 12, 20):
+        for spacing in range(latency + 12):
+            case.map(vpn)
+            first = page_va(vpn) + 0x200
+            second = page_va(vpn) + 0x800
+            case.place(first, program_of_length(case.rng, 40))
+            case.place(second, program_of_length(case.rng, 80))
+            trials.append((latency, spacing, vpn, first, second))
+            vpn += 1
+
+    case.credit(1)
+    for latency, spacing, vpn, first, second in trials:
+        case.fill(latency)
+        case.mark()
+        case.request(first, 0)
+        case.cycles(spacing)
+        case.fetch(second, 10)
+        case.idle()
+        case.expect_fills(vpn, 1, kind=1)
+    return case
+
+
+# ---------------------------------------------------------------
+# Next-line fill returning during an index-miss repair
+# ---------------------------------------------------------------
+
+# Line L is installed with an empty known mask, as the next-line fill of a
+# stream that ended on the fill error of line L-1. A request to the start
+# of L then has an index miss while the fill of L+1 is outstanding, and
+# the fill latency moves that fill's beats across the repair. L+1 follows
+# L in sequence, so the stream has one index miss. L+2 returns an error,
+# which ends the stream.
+def case_repair():
+    case = Case("repair", 141)
+    vpn = 0xF00
+    case.map(vpn)
+    primer = page_va(vpn) + 0xF000
+    case.place(primer, program_of_length(case.rng, 24))
+
+    trials = []
+    for trial in range(16):
+        before = page_va(vpn) + 4 * trial * 64
+        line = before + 64
+        case.place(before, program_of_length(case.rng, 32))
+        trials.append((before, line, case.place(line, program_of_length(case.rng, 64))))
+        case.mem.line_errors.add(case.pa_line(before))
+        case.mem.line_errors.add(case.pa_line(line + 128))
+
+    case.credit(1)
+    case.fill(8)
+    case.fetch(primer, 2)
+    case.idle()
+    for before, line, starts in trials:
+        case.fetch(before, 1)
+        case.idle()
+
+    for trial, (before, line, starts) in enumerate(trials):
+        case.fill(2 + 2 * trial)
+        case.mark()
+        case.fetch(starts[0], 40)
+        case.idle()
+        case.expect_index_misses(1)
+        case.expect_fills(case.pa_line(line + 64), 1)
+    return case
+
+
+# ---------------------------------------------------------------
+# Carry into a next line from a mask that the aligner rejects
+# ---------------------------------------------------------------
+
+def paired_line(rng):
+    """Sixteen two-parcel instructions whose second parcels also read as
+    two-parcel starts, so that a decode from parcel 1 is one odd chain."""
+    parcels = []
+    for _ in range(16):
+        rs1 = rng.getrandbits(6) & 0x33 | 0x04
+        parcels += model.encode(2, rng.getrandbits(6), rng.getrandbits(6), rs1,
+                                rng.getrandbits(6), model.sext(rng.getrandbits(6), 6))
+    return parcels
+
+
+# A stream from parcel 1 of line X installs X with the odd chain and ends
+# on the fill error of X+1, so X+1 and the lines after it stay cold. A
+# request to parcel 6 of X then has its index miss while the fetcher reads
+# chunk 3 of X with the odd mask, which carries offset 1 into X+1. The
+# fill latency moves the beats of X+1 and the later lines across the
+# repairs. Every trial must have exactly one index miss, X+1 must be
+# decoded from parcel 0, and each line after X must be filled once.
+#
+# The lines after X hold paired code in half the trials, which keeps a
+# wrong offset wrong from line to line, and random code in the others.
+# In half the trials a stream through two other lines runs between the
+# two streams, so that the carry left by the first stream no longer names
+# X+1 when the second one starts.
+def case_carry():
+    case = Case("carry", 151)
+    vpn = 0x1100
+    case.map(vpn)
+    primer = page_va(vpn) + 0xF000
+    case.place(primer, program_of_length(case.rng, 24))
+    between = page_va(vpn) + 0xE000
+    case.place(between, program_of_length(case.rng, 96))
+
+    trials = []
+    for latency in (1, 2, 3, 4, 5, 6, 8, 11, 16, 24, 40):
+        for kind in range(4):
+            line = page_va(vpn) + (12 * len(trials) + 1) * 64
+            case.place(line, paired_line(case.rng))
+            if kind % 2 == 0:
+                after = sum((paired_line(case.rng) for _ in range(8)), [])
+            else:
+                after = program_of_length(case.rng, 8 * 32)
+            case.place(line + 64, after)
+            case.mem.line_errors.add(case.pa_line(line + 64))
+            trials.append((latency, kind >= 2, line))
+
+    case.new_version()
+    for _, _, line in trials:
+        case.mem.line_errors.discard(case.pa_line(line + 64))
+
+    case.credit(1)
+    case.fill(8)
+    case.fetch(primer, 2)
+    case.idle()
+
+    for latency, separated, line in trials:
+
+        # first stream from parcel 1, ending on the fill error of X+1
+        case.use_version(0)
+        case.fill(8)
+        case.mark()
+        case.fetch(line + 2, 8)
+        case.idle()
+        case.expect_index_misses(0)
+        case.expect_fills(case.pa_line(line), 1)
+        case.expect_fills(case.pa_line(line + 64), 1)
+
+        case.use_version(1)
+        if separated:
+            case.fetch(between, 16)
+            case.idle()
+
+        # second stream from parcel 6, 60 bundles
+        case.fill(latency)
+        case.mark()
+        case.fetch(line + 12, 60)
+        case.idle()
+        case.expect_index_misses(1)
+        for ahead in range(1, 7):
+            case.expect_fills(case.pa_line(line + 64 * ahead), 1)
+    return case
+
+
 CASES = (
     case_workload, case_offsets, case_fills, case_faults, case_redirect,
     case_invalidate, case_victim, case_index, case_credits, case_reset,
-    case_enable, case_random,
+    case_enable, case_random, case_fill_once, case_translation, case_repair,
+    case_carry,
 )
 
 

@@ -709,8 +709,70 @@ def index():
     return case
 
 
+def fill_once():
+    case = Case("fill_once", 23)
+    memory = case.memory
+    for s in range(CORES):
+        memory.map(vpn_of(s, 0), ppn_of(s, 0))
+        primer = page_base(s, 0) + 0x8000
+        memory.place(primer, program(case.rng, 16, (1, 1, 1, 1)))
+        line0 = page_base(s, 0) + 0x1000 + 8 * s * LINE_BYTES
+        memory.place(line0, program_exact(case.rng, 2 * 32, (4, 3, 2, 1)))
+        other = page_base(s, 0) + 0x3000 + 8 * s * LINE_BYTES
+        memory.place(other, program_exact(case.rng, 32, (4, 3, 2, 1)))
+
+        # Line L+1 answers first. L+2 and the other line hold the two
+        # other buffers until long after L and L+1 are installed.
+        line = line_of(memory, line0)
+        case.latency[line] = 6
+        case.latency[line + 1] = 30 + 4 * s
+        case.latency[line + 2] = 400
+        case.latency[line_of(memory, other)] = 400
+
+        # first request to L+1, then the other line takes the last buffer,
+        # then a request into L that runs on into L+1
+        chain = starts(memory, line0, 100)
+        in_line = [x for x in chain if x < line0 + LINE_BYTES]
+        entry = (in_line[0], in_line[len(in_line) // 2], in_line[-1])[s % 3]
+        case.request(s, primer, 2)
+        case.request(s, next(x for x in chain if x >= line0 + LINE_BYTES), 0, FLAG_BARRIER)
+        case.request(s, other, 0)
+        case.request(s, entry, bundles_before(memory, entry, line0 + 2 * LINE_BYTES))
+    return case
+
+
+def axi_responses():
+    case = Case("axi_responses", 24)
+    memory = case.memory
+    for s in range(CORES):
+        memory.map(vpn_of(s, 0), ppn_of(s, 0))
+        region = page_base(s, 1) - 8 * LINE_BYTES
+        memory.place(region, program_exact(case.rng, 8 * 32, (4, 3, 2, 1)))
+        case.request(s, region, ALL)
+        for _ in range(6):
+            case.request(s, region, ALL, FLAG_HIT)
+    return case
+
+
+def translation():
+    case = Case("translation", 25)
+    memory = case.memory
+    for s in range(CORES):
+        # one page without a translation for each spacing of the two requests
+        for spacing in range(24):
+            page = 2 + spacing
+            memory.map(vpn_of(s, page), ppn_of(s, page))
+            first = page_base(s, page) + 0x200
+            second = page_base(s, page) + 0x800
+            memory.place(first, program(case.rng, 40, (4, 3, 2, 1)))
+            memory.place(second, program(case.rng, 80, (4, 3, 2, 1)))
+            case.request(s, first, 0, gap=spacing)
+            case.request(s, second, 6)
+    return case
+
+
 RUNS = [workload, misses, redirect, install, victim, faults, invalidate, credits,
-        core_reset, axi_reset, registers, index]
+        core_reset, axi_reset, registers, index, fill_once, translation, axi_responses]
 
 
 def main():

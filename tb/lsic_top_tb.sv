@@ -923,19 +923,38 @@ module lsic_top_tb;
   int          read_wait;
   int          read_delay;
 
+  // responses left waiting, and transfers that an AXI reset may cut
+  bit          axi_hold_responses;
+  bit          axi_cut_allowed;
+  bit          axi_valid_check;
+
+  // channels still without a request since the last AXI reset
+  bit          axi_read_quiet;
+  bit          axi_write_quiet;
+  bit          axi_address_seen;
+  bit          axi_data_seen;
+
   initial begin
-    write_posted = 0;
-    write_served = 0;
-    write_state  = 0;
-    read_posted  = 0;
-    read_served  = 0;
-    read_state   = 0;
+    write_posted       = 0;
+    write_served       = 0;
+    write_state        = 0;
+    read_posted        = 0;
+    read_served        = 0;
+    read_state         = 0;
+    axi_hold_responses = 1'b0;
+    axi_cut_allowed    = 1'b0;
+    axi_valid_check    = 1'b0;
+    axi_read_quiet     = 1'b0;
+    axi_write_quiet    = 1'b0;
+    axi_address_seen   = 1'b0;
+    axi_data_seen      = 1'b0;
   end
 
   always @(posedge clk_axi) begin
     if (!rst_axi_n) begin
       if (write_state != 0) begin
-        fail($sformatf("axi: write to %h cut by the AXI reset", write_address));
+        if (!axi_cut_allowed)
+          fail($sformatf("axi: write to %h cut by the AXI reset", write_address));
         write_served = write_served + 1;
       end
       write_state  = 0;
@@ -990,7 +1009,7 @@ module lsic_top_tb;
         write_state  = 0;
       end else if (write_delay > 0) begin
         write_delay = write_delay - 1;
-      end else begin
+      end else if (!axi_hold_responses) begin
         axi_bready <= 1'b1;
       end
     end
@@ -999,7 +1018,8 @@ module lsic_top_tb;
   always @(posedge clk_axi) begin
     if (!rst_axi_n) begin
       if (read_state != 0) begin
-        fail($sformatf("axi: read of %h cut by the AXI reset", read_address));
+        if (!axi_cut_allowed)
+          fail($sformatf("axi: read of %h cut by the AXI reset", read_address));
         read_served = read_served + 1;
       end
       read_state   = 0;
@@ -1043,9 +1063,63 @@ module lsic_top_tb;
         read_state  = 0;
       end else if (read_delay > 0) begin
         read_delay = read_delay - 1;
-      end else begin
+      end else if (!axi_hold_responses) begin
         axi_rready <= 1'b1;
       end
+    end
+  end
+
+  // no response valid at a clk_axi edge while rst_axi_n is low
+  always @(posedge clk_axi) begin
+    if (axi_valid_check && !rst_axi_n) begin
+      if (axi_bvalid !== 1'b0)
+        fail("axi: bvalid high at a clk_axi edge with rst_axi_n low");
+      if (axi_rvalid !== 1'b0)
+        fail("axi: rvalid high at a clk_axi edge with rst_axi_n low");
+    end
+  end
+
+  // The top's constraints drop the hold check from rst_axi_n to bvalid and
+  // rvalid because both done flops are already clear when the reset rises.
+  // Each valid is checked a moment after every rise, to let the gating
+  // settle, and then at every clk_axi edge until its channel takes a
+  // request. Each breach is reported once a reset.
+  always @(posedge rst_axi_n) begin
+    axi_read_quiet   = 1'b1;
+    axi_write_quiet  = 1'b1;
+    axi_address_seen = 1'b0;
+    axi_data_seen    = 1'b0;
+    #(period_ns * 0.1);
+    if (axi_bvalid !== 1'b0) begin
+      fail("axi: bvalid high as rst_axi_n rises");
+      axi_write_quiet = 1'b0;
+    end
+    if (axi_rvalid !== 1'b0) begin
+      fail("axi: rvalid high as rst_axi_n rises");
+      axi_read_quiet = 1'b0;
+    end
+  end
+
+  always @(posedge clk_axi) begin
+    if (rst_axi_n) begin
+      if (axi_write_quiet && axi_bvalid !== 1'b0) begin
+        fail("axi: bvalid high after the AXI reset before any write was taken");
+        axi_write_quiet = 1'b0;
+      end
+      if (axi_read_quiet && axi_rvalid !== 1'b0) begin
+        fail("axi: rvalid high after the AXI reset before any read was taken");
+        axi_read_quiet = 1'b0;
+      end
+
+      // the write response may follow once both halves are taken
+      if (axi_awvalid && axi_awready)
+        axi_address_seen = 1'b1;
+      if (axi_wvalid && axi_wready)
+        axi_data_seen = 1'b1;
+      if (axi_address_seen && axi_data_seen)
+        axi_write_quiet = 1'b0;
+      if (axi_arvalid && axi_arready)
+        axi_read_quiet = 1'b0;
     end
   end
 
@@ -1627,6 +1701,97 @@ module lsic_top_tb;
     end
   endtask
 
+  // Each slice's first request takes two buffers, for L+1 and its next
+  // line, and a request to another cold line takes the third. The last
+  // request misses on L with no buffer free while its lookup of L+1 has
+  // missed as well.
+  task automatic run_fill_once;
+    logic [33:0] line;
+    int          record;
+
+    l2_latency_min  = 4;
+    l2_latency_max  = 4;
+    l2_beat_gap_max = 0;
+    l2_ready_chance = 100;
+    wait_parked(8'hFF, 2000, "primer streams");
+    wait_quiet(2000);
+    release_barrier(8'hFF);
+    wait_parked(8'hFF, 8000, "streams into L");
+    wait_quiet(4000);
+
+    // L+1 and L filled once each
+    for (int s = 0; s < CORES; s++) begin
+      record = barrier_record(s, 1);
+      line = l2_line_of(record_address[record]);
+      if (line_fetch_count(s, line) != 1)
+        fail($sformatf("slice %0d: line %h filled %0d times", s, line, line_fetch_count(s, line)));
+      line = l2_line_of(record_address[record + 2]);
+      if (line_fetch_count(s, line) != 1)
+        fail($sformatf("slice %0d: line %h filled %0d times", s, line, line_fetch_count(s, line)));
+    end
+  endtask
+
+  // Each slice opens a page that has no translation, then requests another
+  // line of it after a gap swept across the arrival and install of the
+  // translation answer. Every page is translated once.
+  task automatic run_translation;
+    logic [23:0] vpn;
+
+    l2_latency_min  = 4;
+    l2_latency_max  = 4;
+    l2_beat_gap_max = 0;
+    l2_ready_chance = 100;
+    wait_parked(8'hFF, 12000, "translation steps");
+    for (int s = 0; s < CORES; s++)
+      for (int r = slice_first[s]; r < slice_last[s]; r++)
+        if (record_take[r] == 0) begin
+          vpn = record_address[r][39:16];
+          if (page_fetch_count(s, vpn) != 1)
+            fail($sformatf("slice %0d: page %h translated %0d times", s, vpn, page_fetch_count(s, vpn)));
+        end
+  endtask
+
+  // Write and read responses are held by the master when the AXI reset
+  // falls, half the steps after a rising edge of clk_axi and half after a
+  // falling one. The cache keeps running throughout.
+  task automatic run_axi_responses;
+    bit held;
+    int kind;
+
+    for (int step = 0; step < 6; step++) begin
+      kind = step % 3;
+      axi_hold_responses = 1'b1;
+      if (kind != 2)
+        axi_post_write(ADDRESS_INVAL, 32'h0000_0000);
+      if (kind != 1)
+        axi_post_read(ADDRESS_ID);
+      held = 1'b0;
+      for (int count = 0; count < 40 && !held; count++) begin
+        @(posedge clk_axi);
+        held = (kind == 2 || axi_bvalid) && (kind == 1 || axi_rvalid);
+      end
+      if (!held)
+        fail($sformatf("axi: step %0d: responses not valid before the AXI reset", step));
+
+      if (step < 3)
+        @(posedge clk_axi);
+      else
+        @(negedge clk_axi);
+      #(period_ns * 0.4);
+      axi_cut_allowed = 1'b1;
+      rst_axi_n       = 1'b0;
+      repeat (4) @(posedge clk_axi);
+      #(period_ns * 0.6);
+      rst_axi_n          = 1'b1;
+      axi_hold_responses = 1'b0;
+      @(posedge clk_axi);
+      axi_cut_allowed = 1'b0;
+
+      axi_expect(ADDRESS_ID, ID_VALUE);
+      axi_expect(ADDRESS_CONTROL, 32'h0000_00FF);
+    end
+    wait_parked(8'hFF, 8000, "streams across the AXI resets");
+  endtask
 
   // ---------------------------------------------------------------
   // Main sequence
@@ -1674,7 +1839,8 @@ module lsic_top_tb;
     wait_cycles(6);
     @(posedge clk_axi);
     #(period_ns * 0.3);
-    rst_axi_n = 1'b1;
+    rst_axi_n       = 1'b1;
+    axi_valid_check = 1'b1;
     wait_cycles(6);
     axi_expect(ADDRESS_ID, ID_VALUE);
     axi_read(ADDRESS_STATUS, value);
@@ -1715,6 +1881,12 @@ module lsic_top_tb;
       run_registers();
     else if (test_name == "index")
       run_index();
+    else if (test_name == "fill_once")
+      run_fill_once();
+    else if (test_name == "translation")
+      run_translation();
+    else if (test_name == "axi_responses")
+      run_axi_responses();
     else
       fail($sformatf("no run named %s", test_name));
 

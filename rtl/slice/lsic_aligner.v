@@ -34,7 +34,9 @@ module lsic_aligner (
   output reg  [39:1]  index_miss_parcel_va,
   output reg  [39:1]  index_miss_restart_va,
   output reg          stream_ended,
-  output reg          halted
+  output reg          halted,
+  output wire         checked,
+  output wire [15:6]  checked_line
 );
 
   // ---------------------------------------------------------------
@@ -158,8 +160,18 @@ module lsic_aligner (
   // ---------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------
+  // Once the pointer sits on a known start, the rest of its line follows
+  // the index entry's chain. A pointer off every known start is a miss
+  // without the second chunk, so that a stream entering at the end of a
+  // line never waits for the line after it.
+  wire pointer_known = window_start[{1'b0, pointer}];
+  wire start_missed  = running & head0_valid & ~head0_fault & ~pointer_known & credit_ok & ~stream_start & ~drop_stream;
+
+  assign checked      = running & head0_valid & ~head0_fault & pointer_known;
+  assign checked_line = head0_va[15:6];
+
   wire issue       = advance & bundle_ok;
-  wire miss        = advance & ~bundle_ok;
+  wire miss        = (advance & ~bundle_ok) | start_missed;
   wire fault_issue = issue & fault1;
 
   always @(posedge clk_core) begin

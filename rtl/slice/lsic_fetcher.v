@@ -14,6 +14,8 @@ module lsic_fetcher (
   output reg  [2:0]   stream_pointer,
   input  wire         aligner_halted,
   input  wire         aligner_ended,
+  input  wire         aligner_checked,
+  input  wire [15:6]  aligner_checked_line,
 
   output reg          lookup_valid,
   output reg          lookup_slot,
@@ -41,6 +43,9 @@ module lsic_fetcher (
   input  wire         xlate_miss_grant,
   input  wire         xlate_pending,
   input  wire         xlate_error,
+  input  wire [7:0]   xlate_vpn,
+  input  wire         installed,
+  input  wire [15:6]  installed_line,
 
   output wire [3:0]   read_bank,
   output wire [7:0]   read_address,
@@ -57,11 +62,14 @@ module lsic_fetcher (
   output wire [39:4]  push_va,
 
   output reg          carry_valid,
+  output reg          carry_confirmed,
+  output wire         carry_pending,
   output reg  [39:6]  carry_line,
   output reg  [4:0]   carry_offset,
   output wire [1:0]   slot_hit,
   output wire [7:0]   slot0_location,
   output wire [7:0]   slot1_location,
+  output wire         stream_halted,
   output wire         stream_line_valid,
   output wire [39:6]  stream_line
 );
@@ -109,6 +117,7 @@ module lsic_fetcher (
   assign slot0_location = {slot_way[0], line0[11:6]};
   assign slot1_location = {slot_way[1], line1[11:6]};
 
+  assign stream_halted     = stopped;
   assign stream_line_valid = stream_active & ~ended;
   assign stream_line       = slot_line[cur_slot];
 
@@ -208,18 +217,6 @@ module lsic_fetcher (
   wire [3:0] last_end    = {1'b0, last_start} + {2'b00, last_length} + 4'd1;
   wire       carry_load  = read_valid & ~read_fault & (read_chunk == 2'd3) & last_found & last_end[3];
 
-  always @(posedge clk_core) begin
-    if (!rst_core_n || invalidate) begin
-      carry_valid  <= 1'b0;
-      carry_line   <= 34'd0;
-      carry_offset <= 5'd0;
-    end else if (carry_load) begin
-      carry_valid  <= 1'b1;
-      carry_line   <= read_slot ? line0 : line1;
-      carry_offset <= {2'b00, last_end[2:0]};
-    end
-  end
-
   // ---------------------------------------------------------------
   // Planner
   // ---------------------------------------------------------------
@@ -297,6 +294,49 @@ module lsic_fetcher (
   end
 
   // ---------------------------------------------------------------
+  // Carry register
+  // ---------------------------------------------------------------
+  // The carry comes from a mask that the aligner has not yet checked. It
+  // is confirmed once the aligner's pointer sits on a known start of its
+  // line. An index miss withdraws it, confirmed or not, because the
+  // repair may rewrite the line it came from and the restart reads that
+  // line again. A carry of this stream that awaits its check also holds
+  // the fill of the fetcher's own line.
+  // The check compares the low line bits only. A false match can end a
+  // fill's wait early, which costs at most an index miss.
+  wire [15:6] carry_source = carry_line[15:6] - 10'd1;
+  wire        carry_take   = carry_load & ~stopped & ~halt_now;
+  wire        carry_drop   = aligner_trusted & aligner_halted;
+  wire        carry_check  = aligner_trusted & aligner_checked & (aligner_checked_line == carry_source);
+  reg         carry_own;
+
+  assign carry_pending = carry_valid & ~carry_confirmed & carry_own;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || invalidate) begin
+      carry_valid     <= 1'b0;
+      carry_confirmed <= 1'b0;
+      carry_own       <= 1'b0;
+      carry_line      <= 34'd0;
+      carry_offset    <= 5'd0;
+    end else if (carry_take) begin
+      carry_valid     <= 1'b1;
+      carry_confirmed <= 1'b0;
+      carry_own       <= 1'b1;
+      carry_line      <= read_slot ? line0 : line1;
+      carry_offset    <= {2'b00, last_end[2:0]};
+    end else if (carry_drop) begin
+      carry_valid     <= 1'b0;
+      carry_confirmed <= 1'b0;
+    end else begin
+      if (carry_valid & carry_check)
+        carry_confirmed <= 1'b1;
+      if (start_valid)
+        carry_own <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Lookup requests
   // ---------------------------------------------------------------
   wire       nxt_slot      = ~cur_slot;
@@ -336,7 +376,30 @@ module lsic_fetcher (
   wire xlate_nxt  = slot_state[nxt_slot] == SLOT_XLATE_MISS;
   wire xlate_slot = xlate_cur ? cur_slot : nxt_slot;
 
-  assign miss_valid       = ~start_valid & (miss_cur | miss_nxt);
+  // A miss held while every buffer or the translation slot was busy may
+  // predate the install that has just ended. In the cycle after an
+  // install, a held miss of the installed line or page is not presented
+  // and looks its line up again, or it would be filled a second time.
+  // Only the low bits are compared, because a false match costs no more
+  // than a repeated lookup.
+  reg  xlate_before;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      xlate_before <= 1'b0;
+    else
+      xlate_before <= xlate_pending;
+  end
+
+  wire       xlate_closed = xlate_before & ~xlate_pending;
+  wire [1:0] stale;
+
+  assign stale[0] = (slot_state[0] == SLOT_MISS) & installed & (installed_line == line0[15:6])
+                  | (slot_state[0] == SLOT_XLATE_MISS) & xlate_closed & (xlate_vpn == line0[23:16]);
+  assign stale[1] = (slot_state[1] == SLOT_MISS) & installed & (installed_line == line1[15:6])
+                  | (slot_state[1] == SLOT_XLATE_MISS) & xlate_closed & (xlate_vpn == line1[23:16]);
+
+  assign miss_valid       = ~start_valid & (miss_cur | miss_nxt) & ~stale[miss_slot];
   wire [39:6]  miss_line  = miss_slot ? line1 : line0;
   wire [39:16] xlate_page = xlate_slot ? line1[39:16] : line0[39:16];
 
@@ -344,7 +407,7 @@ module lsic_fetcher (
   assign miss_va          = miss_line;
   assign miss_demand      = slot_entry_valid[miss_slot];
   assign miss_offset      = slot_entry_offset[miss_slot];
-  assign xlate_miss_valid = ~start_valid & (xlate_cur | xlate_nxt);
+  assign xlate_miss_valid = ~start_valid & (xlate_cur | xlate_nxt) & ~stale[xlate_slot];
   assign xlate_miss_vpn   = xlate_page;
 
   // ---------------------------------------------------------------
@@ -402,6 +465,8 @@ module lsic_fetcher (
           slot_state[s] <= buffer_error[slot_buffer[s]] ? SLOT_FAULT : SLOT_EMPTY;
         if (slot_state[s] == SLOT_WAIT_XLATE && !xlate_pending)
           slot_state[s] <= xlate_error ? SLOT_FAULT : SLOT_EMPTY;
+        if (stale[s])
+          slot_state[s] <= SLOT_EMPTY;
 
         // lookup issue
         if (lookup_load && lookup_target == s[0])

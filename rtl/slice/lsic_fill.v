@@ -44,8 +44,10 @@ module lsic_fill #(
   output reg                     xlate_write_exec,
   input  wire                    xlate_write_grant,
 
-  input  wire                    carry_valid,
+  input  wire                    carry_confirmed,
+  input  wire                    carry_pending,
   input  wire [39:6]             carry_line,
+  input  wire                    stream_halted,
   input  wire                    stream_line_valid,
   input  wire [39:6]             stream_line,
 
@@ -60,6 +62,8 @@ module lsic_fill #(
   output wire [39:6]             install_va,
   output wire                    install_demand,
   output wire [4:0]              install_offset,
+  output reg                     installed,
+  output reg  [15:6]             installed_line,
 
   output reg                     evt_miss
 );
@@ -97,13 +101,15 @@ module lsic_fill #(
   // ---------------------------------------------------------------
   // Next-line fills ahead of their carry
   // ---------------------------------------------------------------
-  // A next-line fill that returns before the stream has read the last
-  // chunk of the line before it waits for the carried offset, so that
-  // sequential code is never installed with an empty index entry. A
-  // stream halted by an index miss restarts up to a line earlier, so the
-  // wait covers the two lines after the stream's line. It ends when the
-  // stream ends, and whenever a miss finds every buffer taken, so that a
-  // waiting buffer can never hold up the line before it.
+  // A next-line fill waits until the aligner has confirmed the offset
+  // carried into its line, so that sequential code is never installed
+  // from an empty or unchecked index entry. The wait covers the two lines
+  // after the fetcher's line, and the fetcher's own line while an index
+  // miss has halted the stream, since the restart can begin a line
+  // earlier and carries into it again, or while this stream's carry into
+  // it awaits its check. It ends when the stream ends, and whenever a
+  // miss finds every buffer taken, so that a waiting buffer can never
+  // hold up the line before it.
   wire [39:6]             stream_next  = stream_line + 34'd1;
   wire [39:6]             stream_after = stream_line + 34'd2;
   reg                     starved;
@@ -117,8 +123,10 @@ module lsic_fill #(
       starved <= miss_valid & ~match_any & ~free_any;
       for (d = 0; d < FILL_BUFFERS; d = d + 1) begin
         deferred[d] <= ~demand[d] & stream_line_valid & ~starved
-                     & ((stream_next == line_va[d]) | (stream_after == line_va[d]))
-                     & ~(carry_valid & (carry_line == line_va[d]));
+                     & (((stream_next == line_va[d]) | (stream_after == line_va[d]))
+                        & ~(carry_confirmed & (carry_line == line_va[d]))
+                      | (stream_line == line_va[d])
+                        & (stream_halted | carry_pending & (carry_line == line_va[d])));
       end
     end
   end
@@ -335,6 +343,18 @@ module lsic_fill #(
   assign install_va     = line_va[selected];
   assign install_demand = demand[selected];
   assign install_offset = offset[selected];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      installed <= 1'b0;
+    else
+      installed <= install_close;
+  end
+
+  always @(posedge clk_core) begin
+    if (install_close)
+      installed_line <= install_pa[15:6];
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin

@@ -108,8 +108,12 @@ module lsic_install #(
   reg  [39:1] repair_parcel;
 
   wire repair_engine_start  = (repair_state == REPAIR_DECODE) & (engine_owner == OWNER_NONE) & ~repair_abort;
+  // A buffer can fall back to waiting for its carried offset after it was
+  // selected, when an index miss withdraws the offset. The selection is
+  // then dropped, so that another buffer can be installed meanwhile.
+  wire install_waiting      = ~install_ready[install_select[SELECT_BITS-1:0]];
   wire install_engine_start = (install_state == INSTALL_START) & (engine_owner == OWNER_NONE)
-                            & ~repair_engine_start & ~install_marked;
+                            & ~repair_engine_start & ~install_marked & ~install_waiting;
 
   wire        engine_start  = repair_engine_start | install_engine_start;
   wire        engine_empty  = install_engine_start & install_empty;
@@ -194,6 +198,8 @@ module lsic_install #(
         INSTALL_START: begin
           if (install_engine_start)
             install_state <= INSTALL_VICTIM;
+          else if (install_waiting)
+            install_state <= INSTALL_IDLE;
         end
         INSTALL_VICTIM: begin
           chunk_written <= 4'd0;

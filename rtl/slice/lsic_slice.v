@@ -284,6 +284,8 @@ module lsic_slice #(
   wire [2:0]   stream_pointer;
   wire         aligner_halted;
   wire         aligner_ended;
+  wire         aligner_checked;
+  wire [15:6]  aligner_checked_line;
   wire         miss_valid;
   wire [39:6]  miss_pa;
   wire [39:6]  miss_va;
@@ -298,6 +300,8 @@ module lsic_slice #(
   wire         xlate_miss_grant;
   wire         xlate_pending;
   wire         xlate_error;
+  wire         installed;
+  wire [15:6]  installed_line;
   wire [3:0]   read_bank;
   wire [7:0]   read_address;
   wire         index_read;
@@ -311,7 +315,10 @@ module lsic_slice #(
   wire         push_fault;
   wire [39:4]  push_va;
   wire         carry_valid;
+  wire         carry_confirmed;
+  wire         carry_pending;
   wire [39:6]  carry_line;
+  wire         stream_halted;
   wire         stream_line_valid;
   wire [39:6]  stream_line;
   wire [4:0]   carry_offset;
@@ -331,6 +338,8 @@ module lsic_slice #(
     .stream_pointer   (stream_pointer),
     .aligner_halted   (aligner_halted),
     .aligner_ended    (aligner_ended),
+    .aligner_checked  (aligner_checked),
+    .aligner_checked_line (aligner_checked_line),
     .lookup_valid     (lookup_valid),
     .lookup_slot      (lookup_slot),
     .lookup_line      (lookup_line),
@@ -356,6 +365,9 @@ module lsic_slice #(
     .xlate_miss_grant (xlate_miss_grant),
     .xlate_pending    (xlate_pending),
     .xlate_error      (xlate_error),
+    .xlate_vpn        (xlate_write_vpn[7:0]),
+    .installed        (installed),
+    .installed_line   (installed_line),
     .read_bank        (read_bank),
     .read_address     (read_address),
     .index_read       (index_read),
@@ -369,11 +381,14 @@ module lsic_slice #(
     .push_fault       (push_fault),
     .push_va          (push_va),
     .carry_valid      (carry_valid),
+    .carry_confirmed  (carry_confirmed),
+    .carry_pending    (carry_pending),
     .carry_line       (carry_line),
     .carry_offset     (carry_offset),
     .slot_hit         (slot_hit),
     .slot0_location   (slot0_location),
     .slot1_location   (slot1_location),
+    .stream_halted    (stream_halted),
     .stream_line_valid(stream_line_valid),
     .stream_line      (stream_line)
   );
@@ -430,8 +445,10 @@ module lsic_slice #(
     .xlate_write_ppn   (xlate_write_ppn),
     .xlate_write_exec  (xlate_write_exec),
     .xlate_write_grant (xlate_write_grant),
-    .carry_valid       (carry_valid),
+    .carry_confirmed   (carry_confirmed),
+    .carry_pending     (carry_pending),
     .carry_line        (carry_line),
+    .stream_halted     (stream_halted),
     .stream_line_valid (stream_line_valid),
     .stream_line       (stream_line),
     .install_ready     (install_ready),
@@ -445,6 +462,8 @@ module lsic_slice #(
     .install_va        (install_va),
     .install_demand    (install_demand),
     .install_offset    (install_offset),
+    .installed         (installed),
+    .installed_line    (installed_line),
     .evt_miss          (evt_miss)
   );
 
@@ -672,7 +691,9 @@ module lsic_slice #(
     .index_miss_parcel_va  (index_miss_parcel_va),
     .index_miss_restart_va (index_miss_restart_va),
     .stream_ended          (aligner_ended),
-    .halted                (aligner_halted)
+    .halted                (aligner_halted),
+    .checked               (aligner_checked),
+    .checked_line          (aligner_checked_line)
   );
 
   // The aligner still runs the old stream in the request cycle. Its index

@@ -4,6 +4,7 @@
 
 module lsic_axi_regs (
     input  wire         clk_axi,
+    input  wire         rst_axi_n,
     input  wire         reset_axi_n,
 
     // AXI4-Lite
@@ -96,7 +97,9 @@ module lsic_axi_regs (
         end
     end
 
-    assign axi_bvalid = write_done;
+    // The reset pin itself holds both valids low, because the synchronized
+    // reset reaches the done flops only two clk_axi edges after it falls.
+    assign axi_bvalid = write_done & rst_axi_n;
     assign axi_bresp  = 2'b00;
 
     // CONTROL
@@ -188,7 +191,7 @@ module lsic_axi_regs (
     end
 
     assign read_index = read_address[6:2];
-    assign axi_rvalid = read_done;
+    assign axi_rvalid = read_done & rst_axi_n;
     assign axi_rdata  = read_data;
     assign axi_rresp  = 2'b00;
 

@@ -1044,6 +1044,7 @@ module lsic_top (
 
     lsic_axi_regs u_axi_regs (
         .clk_axi        (clk_axi),
+        .rst_axi_n      (rst_axi_n),
         .reset_axi_n    (reset_axi_n),
         .axi_awvalid    (axi_awvalid),
         .axi_awready    (axi_awready),

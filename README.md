@@ -198,6 +198,7 @@ netlist, whose slice views then come from the placed slice
 | `make top-eco` | repair of slew, capacitance, setup and hold on the routed top's own extraction after the threshold swaps, the whole top routed again, into 5_5_route_eco.odb; outside the chain to GDS (runs E6, T16, E7) |
 | `make top-report`, `make top-clock-report` | placed figures; clock arrival of the port register groups, one corner a session, on the finished top's own extraction once it exists |
 | `make reset-x-check` | four-state reset simulation of both levels |
+| `make fill-once-check`, `make slice-directed-check`, `make top-directed-check` | directed runs of the benches on the RTL beyond the twelve a level that sign-off takes: the slice's fill_once run at `FILL_BUFFERS` = 1, its translation, repair and carry runs, and the top's fill_once, translation and axi_responses runs |
 | `make scan-check-slice`, `make scan-check-slice-final` | scan shift through every chain of the placed or the finished slice |
 | `make scan-check-top-final`, `make test-scan-check-top-final` | scan shift through the eight chains of the finished top, and its broken-chain test (about 100 minutes each in Icarus) |
 | `make top-image` | picture of the finished top |
