@@ -36,7 +36,7 @@ module lsic_aligner (
   output reg          stream_ended,
   output reg          halted,
   output wire         checked,
-  output wire [15:6]  checked_line
+  output wire [11:6]  checked_line
 );
 
   // ---------------------------------------------------------------
@@ -168,7 +168,7 @@ module lsic_aligner (
   wire start_missed  = running & head0_valid & ~head0_fault & ~pointer_known & credit_ok & ~stream_start & ~drop_stream;
 
   assign checked      = running & head0_valid & ~head0_fault & pointer_known;
-  assign checked_line = head0_va[15:6];
+  assign checked_line = head0_va[11:6];
 
   wire issue       = advance & bundle_ok;
   wire miss        = (advance & ~bundle_ok) | start_missed;

@@ -15,7 +15,7 @@ module lsic_fetcher (
   input  wire         aligner_halted,
   input  wire         aligner_ended,
   input  wire         aligner_checked,
-  input  wire [15:6]  aligner_checked_line,
+  input  wire [11:6]  aligner_checked_line,
 
   output reg          lookup_valid,
   output reg          lookup_slot,
@@ -43,9 +43,9 @@ module lsic_fetcher (
   input  wire         xlate_miss_grant,
   input  wire         xlate_pending,
   input  wire         xlate_error,
-  input  wire [7:0]   xlate_vpn,
+  input  wire [4:0]   xlate_vpn,
   input  wire         installed,
-  input  wire [15:6]  installed_line,
+  input  wire [11:6]  installed_line,
 
   output wire [3:0]   read_bank,
   output wire [7:0]   read_address,
@@ -302,9 +302,10 @@ module lsic_fetcher (
   // repair may rewrite the line it came from and the restart reads that
   // line again. A carry of this stream that awaits its check also holds
   // the fill of the fetcher's own line.
-  // The check compares the low line bits only. A false match can end a
-  // fill's wait early, which costs at most an index miss.
-  wire [15:6] carry_source = carry_line[15:6] - 10'd1;
+  // The check compares the set index bits only, to keep wires off the
+  // bank row. A false match can end a fill's wait early, which costs at
+  // most an index miss.
+  wire [11:6] carry_source = carry_line[11:6] - 6'd1;
   wire        carry_take   = carry_load & ~stopped & ~halt_now;
   wire        carry_drop   = aligner_trusted & aligner_halted;
   wire        carry_check  = aligner_trusted & aligner_checked & (aligner_checked_line == carry_source);
@@ -380,8 +381,8 @@ module lsic_fetcher (
   // predate the install that has just ended. In the cycle after an
   // install, a held miss of the installed line or page is not presented
   // and looks its line up again, or it would be filled a second time.
-  // Only the low bits are compared, because a false match costs no more
-  // than a repeated lookup.
+  // Only the set index bits are compared, because a false match costs no
+  // more than a repeated lookup, and these wires cross the bank row.
   reg  xlate_before;
 
   always @(posedge clk_core) begin
@@ -394,10 +395,10 @@ module lsic_fetcher (
   wire       xlate_closed = xlate_before & ~xlate_pending;
   wire [1:0] stale;
 
-  assign stale[0] = (slot_state[0] == SLOT_MISS) & installed & (installed_line == line0[15:6])
-                  | (slot_state[0] == SLOT_XLATE_MISS) & xlate_closed & (xlate_vpn == line0[23:16]);
-  assign stale[1] = (slot_state[1] == SLOT_MISS) & installed & (installed_line == line1[15:6])
-                  | (slot_state[1] == SLOT_XLATE_MISS) & xlate_closed & (xlate_vpn == line1[23:16]);
+  assign stale[0] = (slot_state[0] == SLOT_MISS) & installed & (installed_line == line0[11:6])
+                  | (slot_state[0] == SLOT_XLATE_MISS) & xlate_closed & (xlate_vpn == line0[20:16]);
+  assign stale[1] = (slot_state[1] == SLOT_MISS) & installed & (installed_line == line1[11:6])
+                  | (slot_state[1] == SLOT_XLATE_MISS) & xlate_closed & (xlate_vpn == line1[20:16]);
 
   assign miss_valid       = ~start_valid & (miss_cur | miss_nxt) & ~stale[miss_slot];
   wire [39:6]  miss_line  = miss_slot ? line1 : line0;

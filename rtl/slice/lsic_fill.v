@@ -63,7 +63,7 @@ module lsic_fill #(
   output wire                    install_demand,
   output wire [4:0]              install_offset,
   output reg                     installed,
-  output reg  [15:6]             installed_line,
+  output reg  [11:6]             installed_line,
 
   output reg                     evt_miss
 );
@@ -353,7 +353,7 @@ module lsic_fill #(
 
   always @(posedge clk_core) begin
     if (install_close)
-      installed_line <= install_pa[15:6];
+      installed_line <= install_pa[11:6];
   end
 
   always @(posedge clk_core) begin

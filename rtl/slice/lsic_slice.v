@@ -285,7 +285,7 @@ module lsic_slice #(
   wire         aligner_halted;
   wire         aligner_ended;
   wire         aligner_checked;
-  wire [15:6]  aligner_checked_line;
+  wire [11:6]  aligner_checked_line;
   wire         miss_valid;
   wire [39:6]  miss_pa;
   wire [39:6]  miss_va;
@@ -301,7 +301,7 @@ module lsic_slice #(
   wire         xlate_pending;
   wire         xlate_error;
   wire         installed;
-  wire [15:6]  installed_line;
+  wire [11:6]  installed_line;
   wire [3:0]   read_bank;
   wire [7:0]   read_address;
   wire         index_read;
@@ -365,7 +365,7 @@ module lsic_slice #(
     .xlate_miss_grant (xlate_miss_grant),
     .xlate_pending    (xlate_pending),
     .xlate_error      (xlate_error),
-    .xlate_vpn        (xlate_write_vpn[7:0]),
+    .xlate_vpn        (xlate_write_vpn[4:0]),
     .installed        (installed),
     .installed_line   (installed_line),
     .read_bank        (read_bank),
