@@ -48,30 +48,52 @@ foreach net_name {VDD VSS} {
 # the layout holds only the M4 bottom of each M4-M5 via of the macro
 # grids, 312 x 96 nm. The deck allows M4 heights of odd multiples of
 # its 24 nm minimum only (M4.W.3): run T21b's sign-off found 3,447 such
-# markers in the slices. Each such via over a macro gets an M4 patch as wide as
-# its bottom and 120 nm tall, centred on it, on its own net.
+# markers in the slices. A patch as wide as the via bent M4 where it met
+# the pin's own drawing in the slice's sign-off (S24, 20 M4.AUX.3), so
+# every pin under such a via is covered over its whole length by one
+# patch 120 nm tall, centred on the via, on the pin's net. The pins'
+# margins at both ends are equal, so mirrored macros need no transform.
 set m4      [[ord::get_db_tech] findLayer M4]
 set patch_h [expr {round(0.120 * $dbu)}]
-set macro_boxes {}
+set macros  {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
     }
-}
-proc lsic_over_macro {x y boxes} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
+    set margin {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getName] ni {VDD VSS}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq $m4} {
+                    set margin [$shape xMin]
+                    break
+                }
+            }
         }
     }
-    return 0
+    if {$margin eq ""} {
+        utl::error FLW 7110 "pdn bridge: [$master getName] has no M4 supply pin"
+    }
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin]
+}
+proc lsic_macro_at {x y macros} {
+    foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $macro
+        }
+    }
+    return {}
 }
 foreach net_name {VDD VSS} {
     set net     [$block findNet $net_name]
     set patch   [odb::dbSWire_create $net ROUTED]
-    set patches 0
+    set patched [dict create]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
@@ -86,24 +108,21 @@ foreach net_name {VDD VSS} {
             }
             set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
             set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {![lsic_over_macro $centre_x $centre_y $macro_boxes]} {
+            set macro    [lsic_macro_at $centre_x $centre_y $macros]
+            if {$macro eq ""} {
                 continue
             }
-            foreach shape [$via getBoxes] {
-                if {[$shape getTechLayer] ne $m4} {
-                    continue
-                }
-                set half_w [expr {([$shape xMax] - [$shape xMin]) / 2}]
-                if {[$shape yMax] - [$shape yMin] >= $patch_h} {
-                    continue
-                }
-                odb::dbSBox_create $patch $m4 [expr {$centre_x - $half_w}] [expr {$centre_y - $patch_h / 2}] \
-                    [expr {$centre_x + $half_w}] [expr {$centre_y + $patch_h / 2}] STRIPE
-                incr patches
+            lassign $macro x0 y0 x1 y1 margin
+            set key [list $x0 $y0 $centre_y]
+            if {[dict exists $patched $key]} {
+                continue
             }
+            dict set patched $key 1
+            odb::dbSBox_create $patch $m4 [expr {$x0 + $margin}] [expr {$centre_y - $patch_h / 2}] \
+                [expr {$x1 - $margin}] [expr {$centre_y + $patch_h / 2}] STRIPE
         }
     }
-    puts "PDN M4 patches: $patches under the M4-M5 vias of $net_name"
+    puts "PDN M4 patches: [dict size $patched] fakeram pins of $net_name covered"
 }
 
 # ===================================================================
