@@ -71,7 +71,7 @@ module lsic_fetcher (
   output wire [7:0]   slot1_location,
   output wire         stream_halted,
   output wire         stream_line_valid,
-  output wire [39:6]  stream_line
+  output wire [11:6]  stream_set
 );
 
   localparam [2:0] SLOT_EMPTY      = 3'd0;
@@ -119,7 +119,7 @@ module lsic_fetcher (
 
   assign stream_halted     = stopped;
   assign stream_line_valid = stream_active & ~ended;
-  assign stream_line       = slot_line[cur_slot];
+  assign stream_set        = cur_slot ? line1[11:6] : line0[11:6];
 
   // ---------------------------------------------------------------
   // Read stage

@@ -46,10 +46,10 @@ module lsic_fill #(
 
   input  wire                    carry_confirmed,
   input  wire                    carry_pending,
-  input  wire [39:6]             carry_line,
+  input  wire [11:6]             carry_set,
   input  wire                    stream_halted,
   input  wire                    stream_line_valid,
-  input  wire [39:6]             stream_line,
+  input  wire [11:6]             stream_set,
 
   output wire [FILL_BUFFERS-1:0] install_ready,
   output wire [FILL_BUFFERS-1:0] buffer_marked,
@@ -109,9 +109,11 @@ module lsic_fill #(
   // earlier and carries into it again, or while this stream's carry into
   // it awaits its check. It ends when the stream ends, and whenever a
   // miss finds every buffer taken, so that a waiting buffer can never
-  // hold up the line before it.
-  wire [39:6]             stream_next  = stream_line + 34'd1;
-  wire [39:6]             stream_after = stream_line + 34'd2;
+  // hold up the line before it. Lines are compared by their set index
+  // only, to keep the stream's and the carry's lines off the bank row: a
+  // false match only makes an unrelated fill wait until the stream moves.
+  wire [11:6]             stream_next  = stream_set + 6'd1;
+  wire [11:6]             stream_after = stream_set + 6'd2;
   reg                     starved;
   integer                 d;
 
@@ -123,10 +125,10 @@ module lsic_fill #(
       starved <= miss_valid & ~match_any & ~free_any;
       for (d = 0; d < FILL_BUFFERS; d = d + 1) begin
         deferred[d] <= ~demand[d] & stream_line_valid & ~starved
-                     & (((stream_next == line_va[d]) | (stream_after == line_va[d]))
-                        & ~(carry_confirmed & (carry_line == line_va[d]))
-                      | (stream_line == line_va[d])
-                        & (stream_halted | carry_pending & (carry_line == line_va[d])));
+                     & (((stream_next == line_va[d][11:6]) | (stream_after == line_va[d][11:6]))
+                        & ~(carry_confirmed & (carry_set == line_va[d][11:6]))
+                      | (stream_set == line_va[d][11:6])
+                        & (stream_halted | carry_pending & (carry_set == line_va[d][11:6])));
       end
     end
   end

@@ -320,7 +320,7 @@ module lsic_slice #(
   wire [39:6]  carry_line;
   wire         stream_halted;
   wire         stream_line_valid;
-  wire [39:6]  stream_line;
+  wire [11:6]  stream_set;
   wire [4:0]   carry_offset;
   wire [1:0]   slot_hit;
   wire [7:0]   slot0_location;
@@ -390,7 +390,7 @@ module lsic_slice #(
     .slot1_location   (slot1_location),
     .stream_halted    (stream_halted),
     .stream_line_valid(stream_line_valid),
-    .stream_line      (stream_line)
+    .stream_set       (stream_set)
   );
 
   // ---------------------------------------------------------------
@@ -447,10 +447,10 @@ module lsic_slice #(
     .xlate_write_grant (xlate_write_grant),
     .carry_confirmed   (carry_confirmed),
     .carry_pending     (carry_pending),
-    .carry_line        (carry_line),
+    .carry_set         (carry_line[11:6]),
     .stream_halted     (stream_halted),
     .stream_line_valid (stream_line_valid),
-    .stream_line       (stream_line),
+    .stream_set        (stream_set),
     .install_ready     (install_ready),
     .buffer_marked     (buffer_marked),
     .install_select    (install_select),
