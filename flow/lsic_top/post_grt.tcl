@@ -197,6 +197,16 @@ set before [placed_cells]
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+
+# Sign-off's extraction read hold from the input ports about 22 ps worse
+# than this stage (run T22: -21.6 ps at the fast corner on 69 endpoints,
+# all from inputs, where the flow read +1.0 ps). Paths from the inputs
+# are repaired again to TOP_INPUT_HOLD_MARGIN, with the paths from
+# registers and slices set aside for that pass.
+set launch_points [concat [all_registers] [get_cells -hierarchical -filter "ref_name == lsic_slice"]]
+set_false_path -hold -from $launch_points
+repair_timing -hold -hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
+unset_path_exceptions -hold -from $launch_points
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set repaired [sta::time_sta_ui [sta::worst_slack_cmd max]]
 legalize_new_cells $before

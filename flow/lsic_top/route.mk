@@ -24,6 +24,11 @@ export TOP_AXI_ROUTE_BIAS = 30
 # trunk to the south end is about 77 ps slower than this stage reads.
 export TOP_L2_ROUTE_BIAS = 75
 
+# Hold margin in ps of the second repair of paths from the inputs on
+# global route (post_grt.tcl): the flow's 20 ps plus the 22 ps by which
+# sign-off read those paths worse in run T22
+export TOP_INPUT_HOLD_MARGIN = 45
+
 # Slew repair on global route aims this many percent below the limit
 # (post_grt.tcl); placement's repair keeps SLEW_MARGIN (place.mk)
 export TOP_GRT_SLEW_MARGIN = 40
