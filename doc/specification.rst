@@ -566,9 +566,8 @@ the 1,210 ps available, so one station on each row is enough.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 9506f99, the last commit that
-changed rtl/. The flow runs of the first full pass to layout called for no
-further RTL change. The cores' pin order at the north edge of the die is
+The RTL of both levels is frozen at commit d01dfe0, the last commit that
+changed rtl/. The cores' pin order at the north edge of the die is
 the committed file flow/lsic_top/north_pins.txt, which the top's pin script
 reads, and it is held from the freeze on. A later RTL change needs a reason
 from a report, a review finding or a failing test.

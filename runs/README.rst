@@ -93,6 +93,11 @@ S25     slice  GDS, not kept   +52.1     0            -91   0         13     98.
 T22     top    GDS             +51.6     0            -22   0         0      241.2 x 654.5     top_t22.rst
 C27     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 S26     slice  GDS, not kept   +51.4     0            -82   0         11     98.0 x 146.9      slice_s24_gates.rst
+C28     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S27     slice  global route    -         -            -     1,918     -      98.0 x 146.9      slice_s27_mend.rst
+S28     slice  global route    -         -            -     402       -      98.0 x 146.9      slice_s27_mend.rst
+S29     slice  global route    -         -            -     337       -      98.0 x 146.9      slice_s27_mend.rst
+C29     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -231,4 +236,14 @@ after detailed route. C27 is CI on a clean
 clone of commit c8ca0e8, beside the top's scan checks and trial S26:
 ten of ten steps passed in 13.9 minutes. S26 is S25's
 placement with the clock pad loop of branch s25's commit f0cf38e; its
-figures are sign-off's with ``--only``, and it is not kept.
+figures are sign-off's with ``--only``, and it is not kept. C28 is CI on
+a clean clone of commit b16ac10: ten of ten steps passed in 15.9
+minutes. S27, S28 and S29 are the slice from synthesis on forms of the
+held-miss and carry mend (8 threads): S27 and S28 on uncommitted forms
+with the new compares at full width and at 10 bits, S29 on commit
+a909dac. Each stopped at its global route stage, where the route after
+the power recovery fails on overflow (GRT-0116); the overflow column is
+that of its main route. C29 is CI on a clean
+clone of commit 86c3fda, with the directed bench runs as a step of its
+own, beside S29 and its trials: eleven of eleven steps passed in 26.9
+minutes.

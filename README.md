@@ -179,7 +179,8 @@ signed off.
 
 `make ci` is the test command. It checks that the generated test cases are
 current, runs `signoff run --only lock,design,bench,mutants,coverage` at
-both levels, the slice flow through global placement with its placed
+both levels and the directed bench runs (`make fill-once-check
+slice-directed-check top-directed-check`), the slice flow through global placement with its placed
 checks, the floorplan check and its failure on a bad input, the test of the
 GDS via renaming (`make test-gds-unique-vias`), and
 `signoff run --early` on the placed slice and on the top's synthesized
