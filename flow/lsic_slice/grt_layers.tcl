@@ -15,14 +15,13 @@
 # bands under and over the banks are its only horizontal way across.
 # With 15 % off M2 and 10 % off M4, two of them found no way round and
 # were left on capacity-free gcells over the banks (124 overflows, run
-# S12), so the band layers M2 and M4 kept 90 and 95 %. The misses that
-# wait on an install and the carry check added about 20 wires across
-# the bank row, and global route then left 402 overflows, most of them
-# install_data bits over banks 1 and 2 (run S27, with the compares at
-# their full width 1,918). The band layers keep their whole capacity.
-set_global_routing_layer_adjustment M2 0.0
+# S12), so the band layers M2 and M4 keep 90 and 95 %. Taken to their
+# whole capacity, the global route of run S30 converged, but its detailed
+# route still had 341 markers after 13 passes and 90 minutes (S24: 15
+# after 33 passes in 54 minutes), the bands being packed to the track.
+set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.05
 
 # Clock leaves may use M2 and M3 as the signals do. Held to M4 and M5,
