@@ -482,6 +482,35 @@ def case_faults():
     case.fetch(inside[0], 1)
     case.fetch(shader, 4, latency=HIT_LATENCY)
     case.fetch(next(va for va in shader_starts if va >= shader + 128), 6)
+
+    # A request to a mapped page while the translation of an unmapped page
+    # one VPN bit away is outstanding, for every bit. The failed answer
+    # must not end the second stream.
+    neighbours = []
+    taken = set(case.mem.pages)
+    for bit in range(24):
+        failed_vpn = 0x5A0000 + 0x1000 * bit
+        while failed_vpn in taken or failed_vpn ^ (1 << bit) in taken:
+            failed_vpn += 1
+        mapped_vpn = failed_vpn ^ (1 << bit)
+        taken |= {failed_vpn, mapped_vpn}
+        case.map(mapped_vpn)
+        case.place(page_va(mapped_vpn) + 0x140, model.random_program(case.rng, 40, (4, 3, 2, 1)))
+        neighbours.append((failed_vpn, mapped_vpn))
+
+    for failed_vpn, mapped_vpn in neighbours:
+        case.fill(8, hold=True)
+        case.mark()
+        case.request(page_va(failed_vpn) + 0x140, 0, margin=0)
+        case.wait_fill(failed_vpn, kind=1)
+        case.fill(8)
+        case.request(page_va(mapped_vpn) + 0x140, 4)
+        case.cycles(12)
+        case.release()
+        case.wait_bundles(4)
+        case.idle()
+        case.expect_fills(failed_vpn, 1, kind=1)
+        case.expect_fills(mapped_vpn, 1, kind=1)
     return case
 
 

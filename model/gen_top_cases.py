@@ -27,7 +27,9 @@ ALL        = 4000
 # expected stream runs MARGIN bundles past its take. ALL takes a stream up to
 # the fault bundle that ends it.
 
-HALTED_POINTS = 16
+HALTED_POINTS     = 16
+INVALIDATE_POINTS = 16
+REPAIR_POINTS     = 8
 
 MEMORY_LIMIT  = 4096
 PAGE_LIMIT    = 256
@@ -415,6 +417,24 @@ def victim():
         case.request(s, third, 3)
         for va in (c, third):
             case.request(s, va, 2, FLAG_HIT)
+
+    # Line L+1 is replaced by four lines of its set, each the last line of
+    # a page with no page after it, so that the last install is in that set
+    # while L stays resident. The stream from L then misses on L+1 in its
+    # second slot and must fill it.
+    for s in range(CORES):
+        memory.map(vpn_of(s, 8), ppn_of(s, 8))
+        line0 = page_base(s, 8) + 0x0F80
+        memory.place(line0, program(case.rng, 3 * 32, (4, 3, 2, 1)))
+        resident = bundles_before(memory, line0, line0 + LINE_BYTES)
+        case.request(s, line0, resident)
+        for k in range(4):
+            page = 10 + 2 * k
+            memory.map(vpn_of(s, page), ppn_of(s, page))
+            last = page_base(s, page + 1) - LINE_BYTES
+            memory.place(last, program_exact(case.rng, 32, (4, 3, 2, 1)))
+            case.request(s, last, ALL)
+        case.request(s, line0, bundles_before(memory, line0, line0 + 2 * LINE_BYTES))
     return case
 
 
@@ -561,6 +581,19 @@ def invalidate():
         take = bundles_before(changed, cold, cold + 2 * len(code))
         case.request(s, cold, take, FLAG_BARRIER, generation=1)
         case.request(s, cold, take, FLAG_BARRIER, generation=1)
+
+    # A cold line of one-parcel code, invalidated at a sweep of points
+    # across its install, then requested again
+    for s in range(CORES):
+        line0 = page_base(s, 0) + 0x7000 + 2 * LINE_BYTES * s
+        code = program_exact(rng, 32, (1, 0, 0, 0))
+        base.place(line0, code)
+        changed.place(line0, code)
+        case.latency[line_of(base, line0)] = 4
+        take = bundles_before(changed, line0, line0 + LINE_BYTES)
+        for _ in range(INVALIDATE_POINTS):
+            case.request(s, line0, take, FLAG_BARRIER, generation=1)
+            case.request(s, line0, take, FLAG_BARRIER, generation=1)
     return case
 
 
@@ -706,6 +739,33 @@ def index():
         # the line before it, so it must wait for the carried offset.
         case.request(s, fillers[s], 8, FLAG_BARRIER, generation=1)
         case.request(s, carried[s], 40, FLAG_BARRIER, generation=1)
+
+    # Line L is filled with an empty entry as the next line of a stream
+    # that ends on the fill error of L-1. A stream from the start of L then
+    # has its index miss while L+1 still fills, at a different L+1 latency
+    # in each trial, and must have no second index miss in L+1. The fill
+    # error of L+2 ends it. A primer loads the page's translation first, so
+    # that the first stream looks up L at its start.
+    for s in range(CORES):
+        for generation in (memory, changed):
+            generation.map(vpn_of(s, 6), ppn_of(s, 6))
+        primer = page_base(s, 6) + 0x8000
+        changed.place(primer, program(case.rng, 16, (1, 1, 1, 1)))
+        case.request(s, primer, 2, FLAG_BARRIER, generation=1)
+        trials = []
+        for trial in range(REPAIR_POINTS):
+            before = page_base(s, 6) + 4 * trial * LINE_BYTES
+            line = before + LINE_BYTES
+            changed.place(before, program_exact(case.rng, 32, (4, 3, 2, 1)))
+            changed.place(line, program_exact(case.rng, 64, (4, 3, 2, 1)))
+            changed.line_errors.add(line_of(changed, before))
+            changed.line_errors.add(line_of(changed, line) + 2)
+            case.latency[line_of(changed, line) + 1] = 2 + 3 * trial
+            trials.append((before, line))
+        for before, _ in trials:
+            case.request(s, before, ALL, generation=1)
+        for before, line in trials:
+            case.request(s, line, ALL, generation=1)
     return case
 
 

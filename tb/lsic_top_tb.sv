@@ -8,20 +8,22 @@ module lsic_top_tb;
   // ---------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------
-  localparam int     CORES           = 8;
-  localparam int     MEMORY_LIMIT    = 4096;
-  localparam int     PAGE_LIMIT      = 256;
-  localparam int     REQUEST_LIMIT   = 2048;
-  localparam int     EXPECT_LIMIT    = 32768;
-  localparam int     HIT_LATENCY     = 12;
-  localparam int     RESPONSE_SLOTS  = 8;
-  localparam int     L2_CREDITS      = 4;
-  localparam longint REQUEST_SPACING = 8;
-  localparam longint STREAM_CUT      = 12;
-  localparam longint WATCHDOG_CYCLES = 15000;
-  localparam int     ERROR_PRINTS    = 40;
-  localparam int     HALTED_POINTS   = 16;
-  localparam int     HALTED_DELAY    = 36;
+  localparam int     CORES             = 8;
+  localparam int     MEMORY_LIMIT      = 4096;
+  localparam int     PAGE_LIMIT        = 256;
+  localparam int     REQUEST_LIMIT     = 2048;
+  localparam int     EXPECT_LIMIT      = 32768;
+  localparam int     HIT_LATENCY       = 12;
+  localparam int     RESPONSE_SLOTS    = 8;
+  localparam int     L2_CREDITS        = 4;
+  localparam longint REQUEST_SPACING   = 8;
+  localparam longint STREAM_CUT        = 12;
+  localparam longint WATCHDOG_CYCLES   = 15000;
+  localparam int     ERROR_PRINTS      = 40;
+  localparam int     HALTED_POINTS     = 16;
+  localparam int     HALTED_DELAY      = 36;
+  localparam int     INVALIDATE_POINTS = 16;
+  localparam int     REPAIR_POINTS     = 8;
 
   localparam logic [31:0] ID_VALUE        = 32'h4C534943;
   localparam logic [11:0] ADDRESS_ID      = 12'h000;
@@ -1473,6 +1475,21 @@ module lsic_top_tb;
     wait_parked(8'hFF, 8000, "cold streams across the invalidation");
     release_barrier(8'hFF);
     wait_parked(8'hFF, 8000, "cold streams after the invalidation");
+
+    // invalidation at a sweep of points across the install of a cold line
+    for (int step = 0; step < INVALIDATE_POINTS; step++) begin
+      for (int s = 0; s < CORES; s++)
+        lines_before[s] = line_requests[s];
+      release_barrier(8'hFF);
+      for (int s = 0; s < CORES; s++)
+        wait_line_requests(s, lines_before[s] + 1, 400);
+      wait_cycles(3 * step);
+      mark_invalidated(8'hFF);
+      axi_write(ADDRESS_INVAL, 32'h0000_00FF);
+      wait_parked(8'hFF, 2000, "cold line across the invalidation");
+      release_barrier(8'hFF);
+      wait_parked(8'hFF, 2000, "cold line after the invalidation");
+    end
   endtask
 
   // response credits at 8 and at zero, L2 credits at zero
@@ -1678,7 +1695,7 @@ module lsic_top_tb;
     l2_latency_min = 2;
     l2_latency_max = 16;
     for (int s = 0; s < CORES; s++)
-      index_expected[s] = (s < 4 ? 1 : 2) + HALTED_POINTS;
+      index_expected[s] = (s < 4 ? 1 : 2) + HALTED_POINTS + REPAIR_POINTS;
     wait_parked(8'hFF, 8000, "index streams");
 
     // Each step uses up the response credits on a filler stream, then
@@ -1699,6 +1716,10 @@ module lsic_top_tb;
         credit_hold[s] = 1'b0;
       wait_parked(8'hFF, 2000, "stream after the credits came back");
     end
+
+    // index miss in a line filled with an empty entry while its next line fills
+    release_barrier(8'hFF);
+    wait_parked(8'hFF, 4000, "repair streams");
   endtask
 
   // Each slice's first request takes two buffers, for L+1 and its next

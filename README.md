@@ -13,44 +13,50 @@ four mirrored rows on a vertical spine.
 
 ![Routed top, run T22 (40.8 um spine channel, M8 straps every 7.2 um)](runs/lsic_top_t22_routed.png)
 
-**The design is not signed off.** Both levels are routed and have a GDS,
-and each has had a whole `signoff` run; every failing item is listed in
-signoff/pending with its figure and cause.
+**The design is not signed off.** The RTL changed at commit d01dfe0:
+a held miss could fill its line a second time or request its page
+again, a carried line offset was used before the aligner had checked
+it, and the AXI valids stayed high into an AXI reset
+(runs/slice_s27_mend.rst). Directed bench runs that failed before the
+change pass now. The slice has been laid out again on the new RTL (run
+S31); the top's layout, run T22 on slice S24, and both recorded
+sign-off runs below are still those of the RTL before the change
+(commit 9506f99), and the top's run on the new slice is open.
 
-- Slice (run S24: clock gates cloned by the place of their registers,
-  every M5 strap a supply pin, M4 patches under the macro-grid vias, slew
-  repair on global route, threshold swaps for setup and for hold;
-  runs/slice_s24_gates.rst): SIGNOFF OPEN with 21 checks passed, rtl
-  among them now. Setup +50.7 ps (S23: -18.3 ps), hold -70.9 ps on 2,
-  24 and 76 endpoints at SS, TT and FF (S23: -82.3 ps on 304 at FF),
-  electrical slew on 4 pins (S23: 446), clock slew 78.5 ps on 2 pins
-  (S23: 122.3 ps on 69), drop 0.79 % and 1.48 % (S23: 9.65 % and 9.40 %).
-  Hold and port skew come from one late branch of the tree, whose wire
-  runs round the bank rows; the patches bend M4 where they meet the
-  fakeram pins (20 drc markers), and the router left 15 markers, 4 of
-  them shorts, at the pin edges of banks 2 and 3.
-- Top (run T22: the top from its views on S24, the rows' fill gates
-  cloned by the place of their registers, and the threshold swap
-  stage's hold pass; runs/top_t22.rst; whole sign-off run recorded in
-  runs/signoff.csv): SIGNOFF OPEN with 24 checks passed. drc passes on
-  the 330 windows that the command samples (T21b: 3,449 markers inside
-  the slices, M4 heights of 96 nm at the slice's macro-grid vias, which
-  S24's M4 patches make 120 nm), and so do routing, lvs, ir, clock slew
-  and port skew. Setup +51.6 ps. Open: hold -21.6 ps at FF on 69 input
-  ports (T21b: -1.7 ps on 2), which the flow's own extraction read at
-  +1.0 ps; electrical slew on 1 pin just over 320 ps; the equiv and rtl
-  `tool:` rows on the eight slice scan inputs that the top's stitching
-  rewires; levels (the slice is open). The port registers lie within
-  16.3 ps of their mean at SS and 16.0 ps at FF (`make clock-skew`).
+- Slice S31 (the new RTL; runs/slice_s27_mend.rst): SLICE_S31_STATUS
+- Slice S24 (RTL 9506f99; runs/slice_s24_gates.rst): SIGNOFF OPEN with
+  21 checks passed. Setup +50.7 ps, hold -70.9 ps on 2, 24 and 76
+  endpoints at SS, TT and FF from one late branch of the tree, whose
+  wire runs round the bank rows, electrical slew on 4 pins, clock slew
+  78.5 ps on 2 pins, drop 0.79 % and 1.48 %, 20 drc markers where
+  via-sized M4 patches met the fakeram pins, and 15 routing markers, 4
+  of them shorts, at the pin edges of banks 2 and 3.
+- Top T22 (RTL 9506f99, on S24; runs/top_t22.rst; whole sign-off run
+  recorded in runs/signoff.csv): SIGNOFF OPEN with 24 checks passed.
+  drc passes on the 330 windows that the command samples, and so do
+  routing, lvs, ir, clock slew and port skew. Setup +51.6 ps. Open: hold
+  -21.6 ps at FF on 69 input ports, which the flow's own extraction read
+  at +1.0 ps (the flow now repairs paths from the inputs to 45 ps of
+  margin on global route, not yet run); electrical slew on 1 pin just
+  over 320 ps; the equiv and rtl `tool:` rows on the eight slice scan
+  inputs that the top's stitching rewires; levels (the slice is open).
+  The port registers lie within 16.3 ps of their mean at SS and 16.0 ps
+  at FF (`make clock-skew`).
 - At 30 um, the spine had no room in row 1's pin band for the station,
   the buses to rows 2 and 3 and their repeaters: every route after the
   global route stage's repair undid it (runs T17 to T19), and T15 left
-  94 markers and 24 shorts there. The repair stage on the routed top
-  (`make top-eco`, runs E6, T16, E7) stays outside the chain to GDS.
+  94 markers and 24 shorts there.
+- The repair stages `make slice-eco`, `make slice-keep-eco` and `make
+  top-eco` stay outside the chain to GDS. They ran on the layouts of
+  commit b16ac10 and earlier (runs E5, E8, E6, T16, E7), and have not
+  been run on the new RTL.
 
-The RTL is frozen at commit 9506f99.
+The RTL is frozen at commit d01dfe0.
 
 ## Targets and results
+
+The figures below are of the RTL before commit d01dfe0 (slice S24 and
+earlier, top T22 and earlier) wherever a row does not name run S31.
 
 The table gives each target of the statement of work against the latest
 measured figure and the run that gave it. The runs are recorded in
@@ -108,6 +114,11 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 
 ## Open items
 
+- The top on the new RTL: the flow of commit f60295a (AXI valids gated
+  by `rst_axi_n`, paths from the inputs repaired to 45 ps of hold margin
+  on global route) has not been run, so the top has no layout, GDS or
+  sign-off run of the RTL at d01dfe0, and the top's figures below are
+  T22's.
 - Slice hold and port skew (run S24): hold -70.9 ps at SS and TT and
   -70.2 ps at FF on 2, 24 and 76 endpoints, port skew 79.8 ps at SS
   against 62.5 ps on 3 registers. With the gates cloned, the gated
@@ -132,8 +143,8 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
   lvs shorts), at the pin edges of banks 2 and 3 beside the new M4
   patches; drc 20 M4 bends where the patches, 312 x 120 nm, meet the
   fakeram pins of 96 nm that the slice's sign-off draws from the LEF.
-  Trial S25 patched each pin over its whole length instead, and its
-  drc was clean in the sampled windows.
+  Each such pin is now patched over its whole length (commit 86c3fda,
+  as trial S25, whose drc was clean in the sampled windows).
 - Slice IR drop at the north macros (review finding R9): VDD 0.79 %
   and VSS 1.48 % against 0.5 % (run S24). The analysis takes each
   fakeram at its view's own 2.28 mW plus the limits' figure, so a tag
@@ -150,9 +161,9 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
   station 4), timed from the port registers' mean clock arrival. The
   threshold swap stage's extraction read them at -2.9 ps before and
   +1.0 ps after its hold pass (T21b: +15.0 ps in the flow, -1.7 ps at
-  sign-off), so the flow needs a larger hold margin on the input ports.
-  Electrical slew on 1 pin just over 320 ps at SS. The repair stage on
-  the routed top (`make top-eco`) stays outside the chain to GDS.
+  sign-off). The flow now repairs the paths from the inputs again to
+  45 ps of margin on global route (`TOP_INPUT_HOLD_MARGIN`), not yet
+  run. Electrical slew on 1 pin just over 320 ps at SS.
 - Flat timing (`make flat-timing` on T22's and S24's sign-off
   netlists and parasitics): func setup +50.7 ps at the slow corner;
   hold -25.2 ps at the slow corner and -46.9 ps at the fast one; the
@@ -164,8 +175,12 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
   this machine, and their steps were run one by one (runs S24, T22).
 - The top's own logic synthesizes to 20,848 cells against the planned
   16,000, most of it the 32 event counters.
-- Mutant survivors (slice 17, 26 and 94, top 30 and 101) have no effect at
-  the ports that any test has found.
+- Mutant survivors: slice 17 (reset value of the fetcher's slot way) and
+  27 (reset value of bit 2 of the predecode known mask), top 31 (bit 0 of
+  slice 6's install way held at 0 while the install waits for its victim
+  grant). Each is rewritten or reloaded before anything reads it, so none
+  has an effect at the ports. Slice 2 and top 91, 100 and 102 are caught
+  since the faults, victim, index and invalidate runs were extended.
 
 ## Tools
 
