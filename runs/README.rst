@@ -98,6 +98,10 @@ S27     slice  global route    -         -            -     1,918     -      98.
 S28     slice  global route    -         -            -     402       -      98.0 x 146.9      slice_s27_mend.rst
 S29     slice  global route    -         -            -     337       -      98.0 x 146.9      slice_s27_mend.rst
 C29     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C30     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S30     slice  detailed route  -62.6     -162         -23   0         341    98.0 x 146.9      slice_s27_mend.rst
+C31     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+S31     slice  global route    -91.1     -301         -42   0         -      98.0 x 146.9      slice_s27_mend.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -246,4 +250,14 @@ the power recovery fails on overflow (GRT-0116); the overflow column is
 that of its main route. C29 is CI on a clean
 clone of commit 86c3fda, with the directed bench runs as a step of its
 own, beside S29 and its trials: eleven of eleven steps passed in 26.9
-minutes.
+minutes. C30 is CI on a clean clone of commit 7751711, beside S30's
+detailed route: eleven of eleven steps passed in 26.7 minutes. S30 is
+the slice from synthesis on commit d01dfe0; its WNS, TNS and hold are
+its global route stage's own on global route parasitics (before the
+threshold swaps), its markers those after detailed route pass 13, where
+it was stopped. C31 is CI on a clean clone of commit fa132c3, beside
+S31's detailed route: eleven of eleven steps passed in 30.4 minutes.
+S31 is S30 from its tree with the band layers at 90
+and 95 % (commit 7411e5c); its figures are its global route stage's on
+global route parasitics, and its detailed route had 4,948 markers
+after 2 passes (S30: 6,651) when this table was last written.

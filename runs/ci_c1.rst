@@ -291,3 +291,43 @@ and skew runs. All nine steps passed in 18.5 minutes.
 Run C17 ran ``.ci/run`` on a clean clone of commit 7ac1262 (T15's
 recorded sign-off) with an empty home folder, alone on the machine. All
 nine steps passed in 18.1 minutes.
+
+Run C30 ran ``.ci/run`` on a clean clone of commit 7751711 (the RTL of
+the held-miss and carry mend, with the directed bench runs as a step of
+their own) with an empty home folder, beside slice run S30's detailed
+route. All eleven steps passed in 26.7 minutes:
+
+.. code-block:: text
+
+   --- cases-current passed in 4 s
+   --- slice-function passed in 100 s
+   --- top-function passed in 458 s
+   --- directed passed in 56 s
+   --- slice-place passed in 742 s
+   --- floorplan-check passed in 2 s
+   --- floorplan-bad passed in 3 s
+   --- slice-early passed in 59 s
+   --- gds-vias passed in 2 s
+   --- top-synth passed in 126 s
+   --- top-early passed in 51 s
+   ci: 11 passed, 0 failed
+
+Run C31 ran ``.ci/run`` on a clean clone of commit fa132c3 (the sign-off
+bench runs extended for four mutant survivors) with an empty home
+folder, beside slice run S31's detailed route. All eleven steps passed
+in 30.4 minutes:
+
+.. code-block:: text
+
+   --- cases-current passed in 4 s
+   --- slice-function passed in 91 s
+   --- top-function passed in 467 s
+   --- directed passed in 76 s
+   --- slice-place passed in 879 s
+   --- floorplan-check passed in 4 s
+   --- floorplan-bad passed in 4 s
+   --- slice-early passed in 69 s
+   --- gds-vias passed in 1 s
+   --- top-synth passed in 163 s
+   --- top-early passed in 65 s
+   ci: 11 passed, 0 failed

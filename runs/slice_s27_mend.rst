@@ -72,6 +72,8 @@ S29    6-bit set-index compares, M2 and M4 at full     337        45.7   64.3
        capacity (commit a909dac)
 S30    stream and carry lines to the fill unit by      0          42.0   56.3
        set index (commit d01dfe0)
+S31    S30, M2 and M4 back at 90 and 95 % (commit      0          46.7   57.7
+       7411e5c)
 =====  =============================================  =========  =====  =====
 
 The overflowing gcells of S27 to S29 lay over banks 1 and 2, mostly
@@ -82,7 +84,12 @@ install_data bits (S29: 232 gcells on four bits and 58 on one other net)::
         comment: capacity:0 usage:1 overflow:1
 
 The ORFS stage's route after its power recovery allows no overflow, so
-S27 to S29 stopped there (GRT-0116). A false match of a set index
+S27 to S29 stopped there (GRT-0116). S30's detailed route, on bands
+routed to their whole capacity, still had 341 markers after 13 passes
+and 90 minutes (20,221 after the first; S24 ended with 15 after 33
+passes in 54 minutes), and it was stopped. S31 is S30 with the band
+layers back at 90 and 95 %; its global route converged as well (and so
+did one at 95 and 97.5 %, stopped after global route). A false match of a set index
 costs at most a repeated lookup, a fill that waits until the stream
 moves, or one index miss; data is always checked by the aligner.
 

@@ -18,12 +18,15 @@ a held miss could fill its line a second time or request its page
 again, a carried line offset was used before the aligner had checked
 it, and the AXI valids stayed high into an AXI reset
 (runs/slice_s27_mend.rst). Directed bench runs that failed before the
-change pass now. The slice has been laid out again on the new RTL (run
-S31); the top's layout, run T22 on slice S24, and both recorded
-sign-off runs below are still those of the RTL before the change
-(commit 9506f99), and the top's run on the new slice is open.
+change pass now. The slice on the new RTL (run S31) has a converged
+global route but no finished detailed route yet, so the layouts and
+both recorded sign-off runs below, slice S24 and top T22, are still
+those of the RTL before the change (commit 9506f99). The slice's and
+the top's layouts of the new RTL are open.
 
-- Slice S31 (the new RTL; runs/slice_s27_mend.rst): SLICE_S31_STATUS
+- Slice S31 (the new RTL; runs/slice_s27_mend.rst): global route with
+  no overflow after four runs that put the mend's wires across the
+  bank row with fewer and fewer of them (S27 to S30).
 - Slice S24 (RTL 9506f99; runs/slice_s24_gates.rst): SIGNOFF OPEN with
   21 checks passed. Setup +50.7 ps, hold -70.9 ps on 2, 24 and 76
   endpoints at SS, TT and FF from one late branch of the tree, whose
@@ -114,11 +117,12 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 
 ## Open items
 
-- The top on the new RTL: the flow of commit f60295a (AXI valids gated
-  by `rst_axi_n`, paths from the inputs repaired to 45 ps of hold margin
-  on global route) has not been run, so the top has no layout, GDS or
-  sign-off run of the RTL at d01dfe0, and the top's figures below are
-  T22's.
+- The layouts of the new RTL: slice S31 (commit 7411e5c) has a global
+  route with no overflow and was in detailed route at the end of the
+  session's runs; the top's flow of commit f60295a (AXI valids gated by
+  `rst_axi_n`, paths from the inputs repaired to 45 ps of hold margin on
+  global route) has not been run. Neither level has a GDS or a sign-off
+  run of the RTL at d01dfe0, and the figures below are S24's and T22's.
 - Slice hold and port skew (run S24): hold -70.9 ps at SS and TT and
   -70.2 ps at FF on 2, 24 and 76 endpoints, port skew 79.8 ps at SS
   against 62.5 ps on 3 registers. With the gates cloned, the gated
