@@ -24,9 +24,12 @@ both recorded sign-off runs below, slice S24 and top T22, are still
 those of the RTL before the change (commit 9506f99). The slice's and
 the top's layouts of the new RTL are open.
 
-- Slice S31 (the new RTL; runs/slice_s27_mend.rst): global route with
-  no overflow after four runs that put the mend's wires across the
-  bank row with fewer and fewer of them (S27 to S30).
+- Slice S31 (the new RTL; runs/slice_s27_mend.rst): a global route
+  with no overflow, once runs S27 to S30 had cut the mend's wires
+  across the bank row, and 352 detailed route markers after 9 of its
+  33 passes when this was written.
+- S24 and T22 are rebuilt by make at commit b16ac10; make at this
+  commit builds the new RTL.
 - Slice S24 (RTL 9506f99; runs/slice_s24_gates.rst): SIGNOFF OPEN with
   21 checks passed. Setup +50.7 ps, hold -70.9 ps on 2, 24 and 76
   endpoints at SS, TT and FF from one late branch of the tree, whose
@@ -59,7 +62,7 @@ The RTL is frozen at commit d01dfe0.
 ## Targets and results
 
 The figures below are of the RTL before commit d01dfe0 (slice S24 and
-earlier, top T22 and earlier) wherever a row does not name run S31.
+earlier, top T22 and earlier) wherever a row does not say new RTL.
 
 The table gives each target of the statement of work against the latest
 measured figure and the run that gave it. The runs are recorded in
@@ -104,14 +107,14 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 | Top DRC and LVS | as the limits say | DRC and LVS pass, on the 330 of 1,650 windows that the command samples (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T22 |
 | Top static IR drop | 2% | VDD 0.718%, VSS 0.741% (met), with M8 straps every 7.2 um and M5 to M8 stacks of 8 cut rows; T21b 0.714% and 0.717%; T20 VSS 2.1481% at 10.8 um | T22 |
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup +50.7 ps at SS (the slice's own), +289.8 ps at FF; hold -25.2 ps at SS, -46.9 ps at FF (the slice alone -70.9 and -70.2 ps); shift: setup +1,194.0 ps, hold -25.2 and -46.9 ps; budgets exceeded in all eight contexts, 3 to 5 ports a slice at SS (the scan inputs), 27 to 143 at FF (open); T21b with S23 func hold -35.6 and -79.6 ps | `make flat-timing` on T22 with S24 slices |
-| Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`) | top bench, workload |
-| Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`) | both benches, workload |
+| Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`), new RTL | top bench, workload, C31 |
+| Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`), new RTL | both benches, workload, C31 |
 | SLVT share | at most 35% of cells | slice 8.1% (2,308 of 28,558 final cells; S23 9.8%); the top's own 10.5% (3,598 of 34,127 cells in its final netlist; T21b 13.0%); with eight S24 slices 8.4% | S24, T22 |
-| Slice size | about 24,000 cells | 25,427 cells after synthesis | S10, S13 |
+| Slice size | about 24,000 cells | 24,844 cells after synthesis, new RTL (S10, S13: 25,427) | S30 and S31 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
-| Mutants | 26 of 30 and 14 of 20 at each level | slice 28 and 19 of 20, top 29 and 19 of 20 | C1 |
-| Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.2% and 98.4% | `signoff run --only coverage` on 0f63cc8, in CI from then on |
-| No control output unknown after reset | none | none at either level | `make reset-x-check` |
+| Mutants | 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (new RTL) | C31 (commit fa132c3) |
+| Coverage | 90% of lines and branches | slice 99.6% and 99.2%, top 99.3% and 98.2% (new RTL) | C31 (commit fa132c3); in CI since 0f63cc8 |
+| No control output unknown after reset | none | none at either level, new RTL | `make reset-x-check` on commit 8562070 |
 | Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22, S23 and S24); top: 8 chains of 5,675 to 5,678 flip-flops and 6 lockup latches each, from scan_in through the top's shares, the slice and the south band's share to scan_out, through the top's and the slices' final netlists, pass (T22 with S24, as T21b and T20), and the broken-chain copy (cut 100 flip-flops before scan_out[5]) fails on chain 5 alone, 54 of 116 bits wrong (T22) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
 | Clock insertion delay and skew | report | slice registers 346.9 to 491.5 ps at SS (mean 392.9, spread 144.7 ps; S23 184.8 ps), memories within 39.3 ps; top: port registers (1,879) within 16.3 ps (SS) and 16.0 ps (FF) of their mean, clk_core registers spread 103.7 ps (SS), clk_axi 3.8 ps, the slices' registers 870.4 to 1,049.4 ps at SS | `make clock-skew` on S24's and T22's sign-off netlists |
 
