@@ -248,8 +248,8 @@ The fill path decodes a line before it is installed, at one instruction a
 cycle, from the entry offset carried from the previous line when the stream
 has read that line's last chunk, otherwise from the demand miss's parcel
 offset. A carried offset is confirmed once the aligner's pointer stands on
-a set start bit of the line it was read from, and an index miss before that
-withdraws it. A next-line fill waits for the confirmed offset while its line
+a set start bit of the line it was read from, and every index miss
+withdraws it, since the repair can rewrite that line. A next-line fill waits for the confirmed offset while its line
 is one of the two after the fetcher's line, or is the fetcher's line itself
 while an index miss has halted the stream or its carried offset is not yet
 confirmed. When the stream moves past the line, or a line miss finds every
