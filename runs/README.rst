@@ -254,10 +254,11 @@ minutes. C30 is CI on a clean clone of commit 7751711, beside S30's
 detailed route: eleven of eleven steps passed in 26.7 minutes. S30 is
 the slice from synthesis on commit d01dfe0; its WNS, TNS and hold are
 its global route stage's own on global route parasitics (before the
-threshold swaps), its markers those after detailed route pass 13, where
+threshold swaps), its markers those after detailed route pass 12, where
 it was stopped. C31 is CI on a clean clone of commit fa132c3, beside
 S31's detailed route: eleven of eleven steps passed in 30.4 minutes.
 S31 is S30 from its tree with the band layers at 90
 and 95 % (commit 7411e5c); its figures are its global route stage's on
-global route parasitics, and its detailed route had 4,948 markers
-after 2 passes (S30: 6,651) when this table was last written.
+global route parasitics; its detailed route was stopped after 11
+passes with 199 markers (S30: 507 after 11), to leave the machine to
+CI.

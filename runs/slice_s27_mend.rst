@@ -85,11 +85,21 @@ install_data bits (S29: 232 gcells on four bits and 58 on one other net)::
 
 The ORFS stage's route after its power recovery allows no overflow, so
 S27 to S29 stopped there (GRT-0116). S30's detailed route, on bands
-routed to their whole capacity, still had 341 markers after 13 passes
-and 90 minutes (20,221 after the first; S24 ended with 15 after 33
+routed to their whole capacity, still had 341 markers after 12 passes
+and 78 minutes (20,221 after the first; S24 ended with 15 after 33
 passes in 54 minutes), and it was stopped. S31 is S30 with the band
 layers back at 90 and 95 %; its global route converged as well (and so
-did one at 95 and 97.5 %, stopped after global route). A false match of a set index
+did one at 95 and 97.5 %, stopped after global route). Its detailed
+route fell faster, to 199 markers after 11 passes (S30: 507), and was
+stopped there, so the new RTL has no GDS yet. Markers after each pass
+(counted from 1):
+
+=====  ======  ======  =====  =====  =====  =====
+Run    1       2       4      5      9      11
+=====  ======  ======  =====  =====  =====  =====
+S30    20,221  6,651   2,496  2,011  846    507
+S31    18,068  4,948   1,300  835    352    199
+=====  ======  ======  =====  =====  =====  ===== A false match of a set index
 costs at most a repeated lookup, a fill that waits until the stream
 moves, or one index miss; data is always checked by the aligner.
 

@@ -17,7 +17,7 @@
 # were left on capacity-free gcells over the banks (124 overflows, run
 # S12), so the band layers M2 and M4 keep 90 and 95 %. Taken to their
 # whole capacity, the global route of run S30 converged, but its detailed
-# route still had 341 markers after 13 passes and 90 minutes (S24: 15
+# route still had 341 markers after 12 passes and 78 minutes (S24: 15
 # after 33 passes in 54 minutes), the bands being packed to the track.
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.15

@@ -19,15 +19,15 @@ again, a carried line offset was used before the aligner had checked
 it, and the AXI valids stayed high into an AXI reset
 (runs/slice_s27_mend.rst). Directed bench runs that failed before the
 change pass now. The slice on the new RTL (run S31) has a converged
-global route but no finished detailed route yet, so the layouts and
+global route but no finished detailed route, so the layouts and
 both recorded sign-off runs below, slice S24 and top T22, are still
 those of the RTL before the change (commit 9506f99). The slice's and
 the top's layouts of the new RTL are open.
 
 - Slice S31 (the new RTL; runs/slice_s27_mend.rst): a global route
   with no overflow, once runs S27 to S30 had cut the mend's wires
-  across the bank row, and 352 detailed route markers after 9 of its
-  33 passes when this was written.
+  across the bank row. Its detailed route was stopped after 11 of its
+  33 passes with 199 markers (S30: 507 after 11), so it has no GDS.
 - S24 and T22 are rebuilt by make at commit b16ac10; make at this
   commit builds the new RTL.
 - Slice S24 (RTL 9506f99; runs/slice_s24_gates.rst): SIGNOFF OPEN with
@@ -121,8 +121,8 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 ## Open items
 
 - The layouts of the new RTL: slice S31 (commit 7411e5c) has a global
-  route with no overflow and was in detailed route at the end of the
-  session's runs; the top's flow of commit f60295a (AXI valids gated by
+  route with no overflow, and its detailed route was stopped after 11
+  passes with 199 markers; the top's flow of commit f60295a (AXI valids gated by
   `rst_axi_n`, paths from the inputs repaired to 45 ps of hold margin on
   global route) has not been run. Neither level has a GDS or a sign-off
   run of the RTL at d01dfe0, and the figures below are S24's and T22's.
