@@ -102,6 +102,7 @@ C30     both   CI checks       -         -            -     -         -      -  
 S30     slice  detailed route  -62.6     -162         -23   0         341    98.0 x 146.9      slice_s27_mend.rst
 C31     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 S31     slice  global route    -91.1     -301         -42   0         -      98.0 x 146.9      slice_s27_mend.rst
+C32     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -261,4 +262,5 @@ S31 is S30 from its tree with the band layers at 90
 and 95 % (commit 7411e5c); its figures are its global route stage's on
 global route parasitics; its detailed route was stopped after 11
 passes with 199 markers (S30: 507 after 11), to leave the machine to
-CI.
+CI. C32 is CI on a clean clone of commit b34f61a, alone on the machine:
+eleven of eleven steps passed in 26.6 minutes.

@@ -331,3 +331,23 @@ in 30.4 minutes:
    --- top-synth passed in 163 s
    --- top-early passed in 65 s
    ci: 11 passed, 0 failed
+
+Run C32 ran ``.ci/run`` on a clean clone of commit b34f61a with an empty
+home folder, alone on the machine. All eleven steps passed in 26.6
+minutes, over the 20 that CI aims at: the slice's placement took 11.6
+minutes and the top's function step, its mutants most of it, 7.5.
+
+.. code-block:: text
+
+   --- cases-current passed in 8 s
+   --- slice-function passed in 96 s
+   --- top-function passed in 452 s
+   --- directed passed in 69 s
+   --- slice-place passed in 697 s
+   --- floorplan-check passed in 3 s
+   --- floorplan-bad passed in 3 s
+   --- slice-early passed in 62 s
+   --- gds-vias passed in 1 s
+   --- top-synth passed in 140 s
+   --- top-early passed in 63 s
+   ci: 11 passed, 0 failed
