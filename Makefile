@@ -95,6 +95,10 @@ slice-image: slice-place
 SLICE_CTS_INPUTS   := flow/lsic_slice/cts.mk flow/lsic_slice/pre_cts.tcl flow/lsic_slice/post_cts.tcl flow/common/clone_gates.tcl
 SLICE_GRT_INPUTS   := flow/lsic_slice/route.mk flow/lsic_slice/pre_grt.tcl flow/lsic_slice/post_grt.tcl flow/lsic_slice/grt_layers.tcl
 
+# Rounds of the route mend (route_mend.tcl): each routes again the
+# nets that the markers left by the route, or by the round before, name.
+SLICE_MEND_ROUNDS := 2
+
 # Detailed route passes. Run S13 (8 threads) went 18,404 -> 15 markers
 # in 15 passes (66 min) and 6 in 33 passes (82 min), then spent three
 # hours on passes that took 4 to 3: the route ends after 33 passes and
@@ -105,15 +109,17 @@ slice_cts_key   := $(call content_key,$(SLICE_CTS_INPUTS),$(slice_place_key))
 slice_grt_key   := $(call content_key,$(SLICE_GRT_INPUTS),$(slice_cts_key))
 slice_route_key := $(call content_key,/dev/null,route $(SLICE_DRT_END) $(slice_grt_key))
 slice_vt_key    := $(call content_key,flow/common/vt_eco.tcl flow/common/vt_apply.tcl,$(slice_route_key))
+slice_mend_key  := $(call content_key,flow/lsic_slice/route_mend.tcl,mend $(SLICE_MEND_ROUNDS) $(SLICE_DRT_END) $(slice_vt_key))
 slice_final_key := $(call content_key,scripts/gds_unique_vias.py,final $(slice_vt_key))
 slice_eco_key   := $(call content_key,flow/common/hold_eco.tcl flow/common/eco_steps.tcl,eco $(SLICE_DRT_END) $(slice_route_key))
 slice_keep_key  := $(call content_key,flow/common/hold_eco_keep.tcl flow/common/eco_steps.tcl,keep $(SLICE_DRT_END) $(slice_vt_key))
 
-.PHONY: slice-cts slice-grt slice-route slice-vt slice-eco slice-keep-eco slice-final
+.PHONY: slice-cts slice-grt slice-route slice-vt slice-mend slice-eco slice-keep-eco slice-final
 slice-cts:   $(SLICE_STAMPS)/cts-$(slice_cts_key)
 slice-grt:   $(SLICE_STAMPS)/grt-$(slice_grt_key)
 slice-route: $(SLICE_STAMPS)/route-$(slice_route_key)
 slice-vt:    $(SLICE_STAMPS)/vt-$(slice_vt_key)
+slice-mend:  $(SLICE_STAMPS)/mend-$(slice_mend_key)
 slice-eco:   $(SLICE_STAMPS)/eco-$(slice_eco_key)
 slice-keep-eco: $(SLICE_STAMPS)/keep-$(slice_keep_key)
 slice-final: $(SLICE_STAMPS)/final-$(slice_final_key)
@@ -143,6 +149,18 @@ $(SLICE_STAMPS)/vt-$(slice_vt_key): $(SLICE_STAMPS)/route-$(slice_route_key)
 	rm -f $(SLICE_STAMPS)/vt-*
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_apply
+	touch $@
+
+# The nets at the detailed route's markers routed again around all
+# other wires, on the swapped database, into 5_4_mend.odb
+# (route_mend.tcl). It stays out of the chain to GDS: on run S31 three
+# tries in a row stopped in pin access (DRT-1231), each at the scan
+# input or scan enable of another flip-flop whose net had kept its
+# wires (about 4.5 minutes a try), and the fourth was stopped.
+$(SLICE_STAMPS)/mend-$(slice_mend_key): $(SLICE_STAMPS)/vt-$(slice_vt_key)
+	rm -f $(SLICE_STAMPS)/mend-*
+	$(SLICE_ORFS) DETAILED_ROUTE_END_ITERATION=$(SLICE_DRT_END) MEND_ROUNDS=$(SLICE_MEND_ROUNDS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/lsic_slice/route_mend.tcl RUN_LOG_NAME_STEM=5_4_mend
 	touch $@
 
 # Finish and GDS from the swapped database. The GDS's via cells get

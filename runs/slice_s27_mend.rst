@@ -99,7 +99,9 @@ Run    1       2       4      5      9      11
 =====  ======  ======  =====  =====  =====  =====
 S30    20,221  6,651   2,496  2,011  846    507
 S31    18,068  4,948   1,300  835    352    199
-=====  ======  ======  =====  =====  =====  ===== A false match of a set index
+=====  ======  ======  =====  =====  =====  =====
+
+A false match of a set index
 costs at most a repeated lookup, a fill that waits until the stream
 moves, or one index miss; data is always checked by the aligner.
 
