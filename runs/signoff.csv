@@ -2,18 +2,18 @@ name,figure,value
 lsic_slice,bench_cycles,3467
 lsic_slice,bench_hit_gbps,102.4
 lsic_slice,bench_hit_latency,8
-lsic_slice,cell_area_um2,4431.53
-lsic_slice,core_area_um2,13871.4
-lsic_slice,die_area_um2,14395.7
+lsic_slice,cell_area_um2,4374.83
+lsic_slice,core_area_um2,13749.6
+lsic_slice,die_area_um2,14271.7
 lsic_slice,excepted_endpoints,0
 lsic_slice,exceptions,4
-lsic_slice,hold_slack_ns,-0.07087
+lsic_slice,hold_slack_ns,-0.031988
 lsic_slice,period_ns,1.25
-lsic_slice,power_mw,49.4074
-lsic_slice,setup_slack_ns,0.050723
-lsic_slice,synth_cells,25427
-lsic_slice,timed_endpoints,22330
-lsic_slice,wire_length_um,252285
+lsic_slice,power_mw,49.5896
+lsic_slice,setup_slack_ns,0.051261
+lsic_slice,synth_cells,24833
+lsic_slice,timed_endpoints,22458
+lsic_slice,wire_length_um,244702
 lsic_top,bench_hit_gbps_min,102.4
 lsic_top,bench_hit_latency_max,12
 lsic_top,bench_hit_latency_min,12
