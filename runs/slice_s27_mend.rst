@@ -1,4 +1,4 @@
-Runs S27 to S30: the held-miss and carry mend, and the slice's bank row
+Runs S27 to S31: the held-miss and carry mend, and the slice's bank row
 =======================================================================
 
 Directed runs at the slice and top ports found four faults (a held line
@@ -122,3 +122,76 @@ other three             405-1,234  247.1-265.3   237.6-251.9
 
 A repeater in the south band below the root (flow/lsic_slice/pre_grt.tcl)
 takes about 37 ps off that wire; S30 has it.
+
+S31 to GDS
+----------
+
+S31's detailed route was taken up again in a later session from its
+global route database (the only change to its inputs in between was a
+comment in flow/lsic_slice/grt_layers.tcl), at 8 threads, and this time
+ran all 33 passes the flow allows, in 2 h 15 min. The markers fell to
+46 by pass 17 and then stayed between 55 and 111; 59 were left
+(S24: 15). Every one of them lies at one of two pin edges:
+
+- 31 at the translation memory u_xlate_way0 (x 74.6 to 75.3 um, y 117.7
+  to 120.0 um), where the bits of its output word xlate_word0 leave the
+  pins beside its VDD and VSS pins;
+- 28 at bank 3 (x 77.0 to 77.9 um, y 60.4 to 106.8 um).
+
+The threshold stage swapped 106 cells and took setup on its own
+extraction from -121.5 ps (231 endpoints) to +51.3 ps; it read hold at
+-32.0 ps.
+
+A route mend (flow/lsic_slice/route_mend.tcl, ``make slice-mend``) was
+written for such markers: it takes the swapped database, removes the
+wiring of the 47 signal nets that the markers name, and routes them
+again in detail along their global route guides around every other
+net's wires. Three tries in a row stopped in the router's pin access
+(DRT-1231), each at a scan input or scan enable of another flip-flop
+whose net had kept its wires, about 4.5 minutes a try; the script then
+routes that net again too and starts over, and the fourth try was
+stopped. The stage stays outside the chain to GDS, and S31's GDS is the
+swapped database as routed.
+
+The whole sign-off run on S31 (``signoff run signoff/lsic_slice.toml
+-j 8 --record``, with the feed points of the top's via stacks in run
+T23's floorplan, ``make slice-ir-sources``): SIGNOFF OPEN, 22 passed
+(S24: 21). A first whole run with the feed points from T22's floorplan
+failed ``ir`` on a VSS point that lies on no wire of S31.
+
+==========================  ======================  ======================
+Item                        S31                     S24
+==========================  ======================  ======================
+setup at SS                 +51.3 ps                +50.7 ps
+hold at SS / TT / FF        -0.3 / -16.5 / -32.0    -70.9 / -70.9 / -70.2
+                            ps on 1 / 35 / 284      ps on 2 / 24 / 76
+port skew at SS             74.4 ps, 268 of 1,481   79.8 ps, 3 of 1,474
+clock slew                  pass                    78.5 ps on 2 pins
+electrical slew             pass                    4 pins, 329.9 ps
+routing markers             59, 28 shorts           15, 4 shorts
+lvs                         13 shorts               3 shorts
+drc (sampled windows)       4 M4, 1 V4 spacing      20 M4.AUX.3
+drop VDD / VSS              0.67 % / 3.07 %         0.79 % / 1.48 %
+die                         97.52 x 146.34 um       98.01 x 146.88 um
+==========================  ======================  ======================
+
+- Hold: the late south-west branch is gone with the repeater below the
+  root. The worst paths left are scan inputs of neighbouring
+  flip-flops, such as u_fetcher.slot_line[1][31] into
+  u_fetcher.lookup_line[21], whose capture leaf clkbuf_leaf_51 takes
+  98.5 ps at FF where the launching leaf takes 28.5 ps (sign-off's
+  hold report).
+- Port skew now fails early rather than late: u_fill.xlate_state[0] at
+  393.7 ps against a mean of 468.1 ps at SS.
+- Drop: the die follows the synthesized area at 52 % utilization and
+  came out 0.5 um narrower and shorter than S24's. The macro grids'
+  VSS straps over the tag ways now run 129.50 to 134.92 and 136.75 to
+  141.46 um, which the top's straps at y 129.24 and 136.44 um miss, so
+  the tag ways get no VSS stack (336 VSS points against T22's 353).
+  This was found from the sources and the abstract; no trial has been
+  run.
+- drc: the M4.AUX.3 bends of S24 are gone with the patches over the
+  whole pin length; the markers left are at the router's markers.
+
+``make scan-check-slice-final`` on S31: the four chains (1,233, 1,234,
+1,234 and 1,234 flip-flops, 4,935 in all) shift exactly their length.

@@ -93,29 +93,29 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, routed | WNS at least 0 | +50.7 ps (met); S23 -18.3 ps on 1 endpoint, S22 -181.8 ps on 103 | S24 |
-| Slice hold at SS, TT and FF, routed | WNS at least 0 | -70.9 ps at SS and TT, -70.2 ps at FF, on 2, 24 and 76 endpoints (open), all in the tree's late south-west branch; S23 -44.7, -68.8 and -82.3 ps on 58, 94 and 304 | S24 |
+| Slice setup at SS, routed | WNS at least 0 | +51.3 ps (met), new RTL; S24 +50.7 ps, S23 -18.3 ps on 1 endpoint | S31 |
+| Slice hold at SS, TT and FF, routed | WNS at least 0 | -0.3 ps at SS, -16.5 ps at TT, -32.0 ps at FF, on 1, 35 and 284 endpoints, scan inputs of neighbouring flip-flops (open), new RTL; S24 -70.9, -70.9 and -70.2 ps in the tree's late south-west branch | S31 |
 | Top setup at SS, routed | WNS at least 0 | +51.6 ps, outputs included (met); T21b +50.8 ps; T15 -622.1 ps on 8 endpoints with a 30 um spine | T22 |
 | Top hold at SS, TT and FF, routed | WNS at least 0 | -21.6 ps at FF on 69 endpoints and -8.2 ps at TT on 2, all input ports (scan_in into the AXI registers, core4_req_addr into north station 4), both modes (open); T21b -1.7 ps at FF on 2 | T22 |
 | North-station and L2-port clock arrival | within 30 ps of their mean | within 16.3 ps of the port registers' mean at SS and 16.0 ps at FF (met): the L2-port registers' mean 872.6 ps against the north stations' 873.7 ps at SS; sign-off's port skew passes (`make clock-skew` on T22's sign-off netlist and parasitics); T21b 16.7 and 19.7 ps | T22 |
-| Slice outline | 1.5:1, spine edge long, 52% starting utilization | 98.01 x 146.88 um (14,396 um2), 1.499:1 | S10, S13 |
+| Slice outline | 1.5:1, spine edge long, 52% starting utilization | 97.52 x 146.34 um (14,272 um2), 1.501:1, new RTL; S10 to S24 98.01 x 146.88 um | S31 |
 | Die, channels between rows | at most 10 um | 241.16 x 654.48 um (157,837 um2) with a 40.82 um spine channel, 2.70 um channels; 230.36 x 654.48 um (150,769 um2) at 30.02 um up to T19 | T20, T21b, T22; C2, T13 |
-| Slice routing | no marker | 15 markers after 33 detailed route passes, 4 shorts between nets, at the pin edges of banks 2 and 3 (open); S23 4 markers, none a short | S24 |
-| Slice static IR drop | 0.5% | VDD 0.79%, VSS 1.48%, worst at the tag ways, fed where T22's via stacks land on the slice, now over the banks too (open; the limit's macro power misstates the requirements); S23 on T21b's stacks 9.65% and 9.40% | S24 with T22's feed points |
-| Slice DRC and LVS | as the limits say | DRC 20 M4 bends where the new M4 patches meet the fakeram pins (M4.AUX.3, open), on the 36 of 150 windows that the command samples; LVS 3 shorts, the router's (open); S23 2 M4 spacing markers, LVS clean | S24 |
+| Slice routing | no marker | 59 markers after 33 detailed route passes, 28 shorts between nets, at the pins of the translation memory u_xlate_way0 and the pin edge of bank 3 (open), new RTL; S24 15 markers, 4 shorts | S31 |
+| Slice static IR drop | 0.5% | VDD 0.67%, VSS 3.07%, worst at the tag ways, which get no VSS stack from the top's straps in T23's floorplan (open; the limit's macro power misstates the requirements), new RTL; S24 on T22's stacks 0.79% and 1.48% | S31 with T23's feed points |
+| Slice DRC and LVS | as the limits say | DRC 4 M4 and 1 V4 spacing markers at the router's markers, in the windows that the command samples (open); LVS 13 shorts, the router's (open), new RTL; S24 20 M4.AUX.3 bends and 3 shorts | S31 |
 | Top routing | no marker | none after 10 detailed route passes (met); T21b none after 7; T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T22 |
 | Top DRC and LVS | as the limits say | DRC and LVS pass, on the 330 of 1,650 windows that the command samples (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T22 |
 | Top static IR drop | 2% | VDD 0.718%, VSS 0.741% (met), with M8 straps every 7.2 um and M5 to M8 stacks of 8 cut rows; T21b 0.714% and 0.717%; T20 VSS 2.1481% at 10.8 um | T22 |
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup +50.7 ps at SS (the slice's own), +289.8 ps at FF; hold -25.2 ps at SS, -46.9 ps at FF (the slice alone -70.9 and -70.2 ps); shift: setup +1,194.0 ps, hold -25.2 and -46.9 ps; budgets exceeded in all eight contexts, 3 to 5 ports a slice at SS (the scan inputs), 27 to 143 at FF (open); T21b with S23 func hold -35.6 and -79.6 ps | `make flat-timing` on T22 with S24 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`), new RTL | top bench, workload, C31 |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`), new RTL | both benches, workload, C31 |
-| SLVT share | at most 35% of cells | slice 8.1% (2,308 of 28,558 final cells; S23 9.8%); the top's own 10.5% (3,598 of 34,127 cells in its final netlist; T21b 13.0%); with eight S24 slices 8.4% | S24, T22 |
+| SLVT share | at most 35% of cells | slice 7.8% (2,154 of 27,633 cells in S31's final netlist, new RTL; S24 8.1%, 2,308 of 28,558); the top's own 10.5% (3,598 of 34,127 cells in its final netlist; T21b 13.0%); with eight S24 slices 8.4% | S24, T22 |
 | Slice size | about 24,000 cells | 24,844 cells after synthesis, new RTL (S10, S13: 25,427) | S30 and S31 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (new RTL) | C31 (commit fa132c3) |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.2%, top 99.3% and 98.2% (new RTL) | C31 (commit fa132c3); in CI since 0f63cc8 |
 | No control output unknown after reset | none | none at either level, new RTL | `make reset-x-check` on commit 8562070 |
-| Scan shift through every chain | every chain | slice: 4 chains of 1,231 and 1,232 flip-flops on the final netlist, pass (S22, S23 and S24); top: 8 chains of 5,675 to 5,678 flip-flops and 6 lockup latches each, from scan_in through the top's shares, the slice and the south band's share to scan_out, through the top's and the slices' final netlists, pass (T22 with S24, as T21b and T20), and the broken-chain copy (cut 100 flip-flops before scan_out[5]) fails on chain 5 alone, 54 of 116 bits wrong (T22) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
+| Scan shift through every chain | every chain | slice: 4 chains of 1,233 and 1,234 flip-flops on S31's final netlist, pass (new RTL; S22 to S24 1,231 and 1,232); top: 8 chains of 5,675 to 5,678 flip-flops and 6 lockup latches each, from scan_in through the top's shares, the slice and the south band's share to scan_out, through the top's and the slices' final netlists, pass (T22 with S24, as T21b and T20), and the broken-chain copy (cut 100 flip-flops before scan_out[5]) fails on chain 5 alone, 54 of 116 bits wrong (T22) | `make scan-check-slice-final`, `make scan-check-top-final`, `make test-scan-check-top-final` |
 | Clock insertion delay and skew | report | slice registers 346.9 to 491.5 ps at SS (mean 392.9, spread 144.7 ps; S23 184.8 ps), memories within 39.3 ps; top: port registers (1,879) within 16.3 ps (SS) and 16.0 ps (FF) of their mean, clk_core registers spread 103.7 ps (SS), clk_axi 3.8 ps, the slices' registers 870.4 to 1,049.4 ps at SS | `make clock-skew` on S24's and T22's sign-off netlists |
 
 ## Open items
