@@ -153,10 +153,13 @@ $(SLICE_STAMPS)/vt-$(slice_vt_key): $(SLICE_STAMPS)/route-$(slice_route_key)
 
 # The nets at the detailed route's markers routed again around all
 # other wires, on the swapped database, into 5_4_mend.odb
-# (route_mend.tcl). It stays out of the chain to GDS: on run S31 three
-# tries in a row stopped in pin access (DRT-1231), each at the scan
-# input or scan enable of another flip-flop whose net had kept its
-# wires (about 4.5 minutes a try), and the fourth was stopped.
+# (route_mend.tcl). It stays out of the chain to GDS: on run S31 a
+# first form, with fresh pin access, stopped three tries in a row on a
+# pin without an access point (DRT-1231), each at a scan input or scan
+# enable of another flip-flop whose net had kept its wires, about 4.5
+# minutes a try; this form, with the stored access points and a new
+# global route, found five such pins at once, and the route of their
+# nets then stopped on guides not connected to them (DRT-0218).
 $(SLICE_STAMPS)/mend-$(slice_mend_key): $(SLICE_STAMPS)/vt-$(slice_vt_key)
 	rm -f $(SLICE_STAMPS)/mend-*
 	$(SLICE_ORFS) DETAILED_ROUTE_END_ITERATION=$(SLICE_DRT_END) MEND_ROUNDS=$(SLICE_MEND_ROUNDS) \

@@ -145,13 +145,26 @@ extraction from -121.5 ps (231 endpoints) to +51.3 ps; it read hold at
 A route mend (flow/lsic_slice/route_mend.tcl, ``make slice-mend``) was
 written for such markers: it takes the swapped database, removes the
 wiring of the 47 signal nets that the markers name, and routes them
-again in detail along their global route guides around every other
-net's wires. Three tries in a row stopped in the router's pin access
-(DRT-1231), each at a scan input or scan enable of another flip-flop
-whose net had kept its wires, about 4.5 minutes a try; the script then
-routes that net again too and starts over, and the fourth try was
-stopped. The stage stays outside the chain to GDS, and S31's GDS is the
-swapped database as routed.
+again around every other net's wires. Two forms were run on S31, and
+neither routed:
+
+- along the stored global route guides, with fresh pin access: three
+  tries in a row stopped on a pin without an access point (DRT-1231),
+  each at a scan input or scan enable of another flip-flop whose net
+  had kept its wires (u_fill.g_buffer[2].half1[77] SI, then two SE
+  pins), about 4.5 minutes a try; the script routes that net again too
+  and starts over, and the fourth try was stopped;
+- with the access points stored from the first route
+  (``-no_pin_access``) and a new global route for fresh guides: the
+  router named five pins without an access point at once (place4188/Y,
+  the same SI, and the QN pins of response_valid, response_buffer[0]
+  and response_kind), and once their nets were unrouted too it stopped
+  on guides not connected to those pins (DRT-0218).
+
+The stage stays outside the chain to GDS, and S31's GDS is the swapped
+database as routed. Whether the five pins lost their access points with
+the threshold swaps was not checked; a mend ahead of the swaps is the
+next form to try.
 
 The whole sign-off run on S31 (``signoff run signoff/lsic_slice.toml
 -j 8 --record``, with the feed points of the top's via stacks in run

@@ -6,8 +6,8 @@
 # left, mostly where signal wires reach fakeram pins beside their supply
 # pins. This stage takes the threshold stage's database, removes the
 # wiring of every signal net that a marker of the route's report names,
-# and routes those nets again in detail along their global route guides,
-# around the wires of all other nets, which are kept as they are;
+# and routes those nets again, globally and in detail, around the wires
+# of all other nets, which are kept as they are;
 # MEND_ROUNDS rounds, each on the nets that the markers of the round
 # before name. No cell changes. Writes 5_4_mend.odb and the markers left to 5_4_mend_drc.rpt.
 
@@ -36,31 +36,6 @@ proc mend_named {report} {
     return [list $markers [dict keys $named]]
 }
 
-# Guides of the global route stage, which the database keeps: the
-# detailed router routes every net that has guides, so the nets that
-# keep their wires lose theirs for the time of the route, and get them
-# back once they are to be routed after all.
-set ::mend_guides [dict create]
-proc mend_clear_guides {net} {
-    set saved {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend saved [list [$guide getLayer] [$guide getViaLayer] \
-                           [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set ::mend_guides [$net getName] $saved
-    $net clearGuides
-}
-proc mend_restore_guides {net} {
-    if {[llength [$net getGuides]] > 0 || ![dict exists $::mend_guides [$net getName]]} {
-        return
-    }
-    foreach saved [dict get $::mend_guides [$net getName]] {
-        lassign $saved layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-}
-
 # The net of a name that a report gives. The report escapes brackets,
 # as the database does; a name without escapes is tried as well.
 proc mend_find_net {name} {
@@ -75,8 +50,8 @@ proc mend_find_net {name} {
     return $net
 }
 
-# Removes the wiring of the named signal nets and gives them their
-# guides. Supply nets are special and are not touched.
+# Removes the wiring of the named signal nets. Supply nets are special
+# and are not touched.
 proc mend_unroute {names} {
     set destroyed 0
     foreach name $names {
@@ -88,16 +63,18 @@ proc mend_unroute {names} {
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
-        mend_restore_guides $net
     }
     return $destroyed
 }
 
-# One round: the named nets lose their wiring and are routed again in
-# detail along their guides, around every other net's wires. A pin
-# that the router then finds without an access point (DRT-1231, on a
-# net that kept its wires) gets its net routed again too, and the
-# route starts over, at most six times.
+# One round: the named nets lose their wiring and are routed again,
+# globally with the global route stage's settings and in detail, around
+# every other net's wires, with the access points that the database
+# keeps from the first route (-no_pin_access). Pins that the router then
+# finds without an access point (DRT-1231, on nets that kept their
+# wires) get their nets routed again too, and the round starts over, at
+# most six times. The global route gives every net fresh guides, since
+# the stored ones predate the repairs after global route.
 proc mend_round {round names markers} {
     set block [ord::get_db_block]
     set destroyed [mend_unroute $names]
@@ -107,19 +84,19 @@ proc mend_round {round names markers} {
     }
     set report $::env(REPORTS_DIR)/5_4_mend_drc_$round.rpt
     for {set try 1} {1} {incr try} {
+        global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+        # The detailed router routes every net that has guides.
         set kept 0
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                if {[llength [$net getGuides]] > 0} {
-                    mend_clear_guides $net
-                }
+                $net clearGuides
                 incr kept
             }
         }
         puts "Route mend round $round, try $try: $kept nets keep their wires"
         set start [clock seconds]
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report \
+        set failed [catch {detailed_route -output_drc $report -no_pin_access \
                                -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} result]
         set text [utl::teeStringEnd]
         puts "Route mend round $round, try $try: detailed route [expr {[clock seconds] - $start}] s"
@@ -153,6 +130,7 @@ proc mend_round {round names markers} {
 }
 
 remove_fillers
+source $::env(ECO_LAYERS_TCL)
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $report]} {
     utl::error FLW 7401 "route mend: no marker report $report"
