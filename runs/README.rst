@@ -101,8 +101,9 @@ C29     both   CI checks       -         -            -     -         -      -  
 C30     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 S30     slice  detailed route  -62.6     -162         -23   0         341    98.0 x 146.9      slice_s27_mend.rst
 C31     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
-S31     slice  global route    -91.1     -301         -42   0         -      98.0 x 146.9      slice_s27_mend.rst
+S31     slice  GDS             +51.3     0            -32   0         59     97.5 x 146.3      slice_s27_mend.rst
 C32     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C33     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -259,8 +260,17 @@ threshold swaps), its markers those after detailed route pass 12, where
 it was stopped. C31 is CI on a clean clone of commit fa132c3, beside
 S31's detailed route: eleven of eleven steps passed in 30.4 minutes.
 S31 is S30 from its tree with the band layers at 90
-and 95 % (commit 7411e5c); its figures are its global route stage's on
-global route parasitics; its detailed route was stopped after 11
-passes with 199 markers (S30: 507 after 11), to leave the machine to
-CI. C32 is CI on a clean clone of commit b34f61a, alone on the machine:
-eleven of eleven steps passed in 26.6 minutes.
+and 95 % (commit 7411e5c). Its global route stage read -91.1 ps of
+setup (TNS -301 ps) and -42 ps of hold on global route parasitics; its
+first detailed route was stopped after 11 passes with 199 markers
+(S30: 507 after 11), to leave the machine to CI. A later session took
+it up again from its global route database (the only change to its
+inputs in between was a comment) and ran all 33 passes to GDS; its
+figures in the table are from the whole sign-off run on the finished
+slice with T23's feed points (SIGNOFF OPEN, 22 passed), its die the
+one that synthesis gave the new RTL at 52 % (S27 to S30's die column
+repeats S24's and was not read from their databases). C32 is CI on a
+clean clone of commit b34f61a, alone on the machine: eleven of eleven
+steps passed in 26.6 minutes. C33 is CI on a clean clone of commit
+81064a9, beside T23's flow: eleven of eleven steps passed in 27.5
+minutes.

@@ -351,3 +351,22 @@ minutes and the top's function step, its mutants most of it, 7.5.
    --- top-synth passed in 140 s
    --- top-early passed in 63 s
    ci: 11 passed, 0 failed
+
+Run C33 ran ``.ci/run`` on a clean clone of commit 81064a9 with an empty
+home folder, beside the top's flow of run T23 (four threads). All eleven
+steps passed in 27.5 minutes.
+
+.. code-block:: text
+
+   --- cases-current passed in 5 s
+   --- slice-function passed in 88 s
+   --- top-function passed in 437 s
+   --- directed passed in 66 s
+   --- slice-place passed in 745 s
+   --- floorplan-check passed in 3 s
+   --- floorplan-bad passed in 4 s
+   --- slice-early passed in 63 s
+   --- gds-vias passed in 2 s
+   --- top-synth passed in 171 s
+   --- top-early passed in 68 s
+   ci: 11 passed, 0 failed
