@@ -104,6 +104,7 @@ C31     both   CI checks       -         -            -     -         -      -  
 S31     slice  GDS             +51.3     0            -32   0         59     97.5 x 146.3      slice_s27_mend.rst
 C32     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 C33     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+T23     top    GDS             +22.4     0            -6    0         0      240.2 x 653.9     top_t23.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -273,4 +274,6 @@ repeats S24's and was not read from their databases). C32 is CI on a
 clean clone of commit b34f61a, alone on the machine: eleven of eleven
 steps passed in 26.6 minutes. C33 is CI on a clean clone of commit
 81064a9, beside T23's flow: eleven of eleven steps passed in 27.5
-minutes.
+minutes. T23 is the top from its views on S31 (flow of commit
+f60295a, built by make at commit c2c9063); its figures are from its
+whole sign-off run (runs/signoff.csv), hold at the fast corner.

@@ -27,17 +27,17 @@ lsic_top,bench_hit_latency_s6,12
 lsic_top,bench_hit_latency_s7,12
 lsic_top,bench_window_end_ns,3535.4
 lsic_top,bench_window_start_ns,1966.6
-lsic_top,cell_area_um2,6275.89
-lsic_top,core_area_um2,153986
-lsic_top,die_area_um2,157837
-lsic_top,excepted_endpoints,6006
-lsic_top,exceptions,9
+lsic_top,cell_area_um2,6274.24
+lsic_top,core_area_um2,153227
+lsic_top,die_area_um2,157071
+lsic_top,excepted_endpoints,6014
+lsic_top,exceptions,11
 lsic_top,hit_latency_spread,0
-lsic_top,hold_slack_ns,-0.021558
+lsic_top,hold_slack_ns,-0.006135
 lsic_top,max_delays_ns,3.75
 lsic_top,period_ns,1.25
-lsic_top,power_mw,410.922
-lsic_top,setup_slack_ns,0.05157
-lsic_top,synth_cells,20840
-lsic_top,timed_endpoints,25770
-lsic_top,wire_length_um,1.08504e+06
+lsic_top,power_mw,412.46
+lsic_top,setup_slack_ns,0.022396
+lsic_top,synth_cells,20388
+lsic_top,timed_endpoints,25780
+lsic_top,wire_length_um,1.07992e+06

@@ -9,60 +9,62 @@ port, the AXI4-Lite registers and the event counters. Each slice is a
 hardened block with 11 SRAM macros, and the top places it eight times in
 four mirrored rows on a vertical spine.
 
-![Routed slice, run S24](runs/lsic_slice_s24_routed.png)
+![Routed slice, run S31](runs/lsic_slice_s31_routed.png)
 
-![Routed top, run T22 (40.8 um spine channel, M8 straps every 7.2 um)](runs/lsic_top_t22_routed.png)
+![Routed top, run T23 (40.8 um spine channel, M8 straps every 7.2 um)](runs/lsic_top_t23_routed.png)
 
 **The design is not signed off.** The RTL changed at commit d01dfe0:
 a held miss could fill its line a second time or request its page
 again, a carried line offset was used before the aligner had checked
 it, and the AXI valids stayed high into an AXI reset
 (runs/slice_s27_mend.rst). Directed bench runs that failed before the
-change pass now. The slice on the new RTL (run S31) has a converged
-global route but no finished detailed route, so the layouts and
-both recorded sign-off runs below, slice S24 and top T22, are still
-those of the RTL before the change (commit 9506f99). The slice's and
-the top's layouts of the new RTL are open.
+change pass now. Both levels now have a layout of the new RTL, slice
+S31 and top T23, each with a recorded whole sign-off run
+(runs/signoff.csv).
 
-- Slice S31 (the new RTL; runs/slice_s27_mend.rst): a global route
-  with no overflow, once runs S27 to S30 had cut the mend's wires
-  across the bank row. Its detailed route was stopped after 11 of its
-  33 passes with 199 markers (S30: 507 after 11), so it has no GDS.
-- S24 and T22 are rebuilt by make at commit b16ac10; make at this
-  commit builds the new RTL.
-- Slice S24 (RTL 9506f99; runs/slice_s24_gates.rst): SIGNOFF OPEN with
-  21 checks passed. Setup +50.7 ps, hold -70.9 ps on 2, 24 and 76
-  endpoints at SS, TT and FF from one late branch of the tree, whose
-  wire runs round the bank rows, electrical slew on 4 pins, clock slew
-  78.5 ps on 2 pins, drop 0.79 % and 1.48 %, 20 drc markers where
-  via-sized M4 patches met the fakeram pins, and 15 routing markers, 4
-  of them shorts, at the pin edges of banks 2 and 3.
-- Top T22 (RTL 9506f99, on S24; runs/top_t22.rst; whole sign-off run
-  recorded in runs/signoff.csv): SIGNOFF OPEN with 24 checks passed.
-  drc passes on the 330 windows that the command samples, and so do
-  routing, lvs, ir, clock slew and port skew. Setup +51.6 ps. Open: hold
-  -21.6 ps at FF on 69 input ports, which the flow's own extraction read
-  at +1.0 ps (the flow now repairs paths from the inputs to 45 ps of
-  margin on global route, not yet run); electrical slew on 1 pin just
-  over 320 ps; the equiv and rtl `tool:` rows on the eight slice scan
-  inputs that the top's stitching rewires; levels (the slice is open).
-  The port registers lie within 16.3 ps of their mean at SS and 16.0 ps
-  at FF (`make clock-skew`).
+- Slice S31 (runs/slice_s27_mend.rst): SIGNOFF OPEN with 22 checks
+  passed (S24: 21). Setup +51.3 ps; clock slew and electrical slew now
+  pass. Open: hold -32.0 ps at FF on 284 endpoints (S24 -70.2 ps),
+  scan inputs behind a late leaf; port skew 74.4 ps at SS on 268
+  registers; 59 routing markers, 28 of them shorts (13 lvs shorts), at
+  the pins of the translation memory u_xlate_way0 and of bank 3, with
+  4 M4 and 1 V4 drc markers there; drop VDD 0.67 % and VSS 3.07 % on
+  T23's feed points, the tag ways getting no VSS stack.
+- Top T23 (on S31; runs/top_t23.rst): SIGNOFF FAIL with 23 checks passed, failed only on drc, whose markers lie inside the slices at S31's own routing markers (a pending row was added after the run, and the run was not repeated). Setup met; hold
+  -6.1 ps at FF on 51 core request address inputs into the north
+  stations (T22: -21.6 ps on 69 and -8.2 ps at TT), TT and SS met;
+  electrical slew on 3 pins at SS, worst 349.1 ps; clock slew and port
+  skew pass, and so do routing (0 markers after 7 passes), lvs and ir
+  (VDD 0.82 %, VSS 0.81 %); drc finds 422 M4 markers inside the
+  slices, all at S31's own routing markers; the equiv and rtl `tool:` rows on the eight
+  slice scan inputs that the top's stitching rewires; levels (the slice
+  is open). The own clock-skew, flat timing and top scan checks have not
+  been run on T23.
 - At 30 um, the spine had no room in row 1's pin band for the station,
   the buses to rows 2 and 3 and their repeaters: every route after the
   global route stage's repair undid it (runs T17 to T19), and T15 left
   94 markers and 24 shorts there.
-- The repair stages `make slice-eco`, `make slice-keep-eco` and `make
-  top-eco` stay outside the chain to GDS. They ran on the layouts of
-  commit b16ac10 and earlier (runs E5, E8, E6, T16, E7), and have not
-  been run on the new RTL.
+- The repair stages `make slice-eco`, `make slice-keep-eco`, `make
+  slice-mend` and `make top-eco` stay outside the chain to GDS. The
+  first two and the last ran on the layouts of commit b16ac10 and
+  earlier (runs E5, E8, E6, T16, E7); `make slice-mend` ran on S31 and
+  stopped in the router's pin access.
+- The layouts of the RTL before the change, slice S24 and top T22
+  (commit 9506f99), are rebuilt by make at commit b16ac10; their
+  figures stay in the table where a row says so.
 
 The RTL is frozen at commit d01dfe0.
 
 ## Targets and results
 
-The figures below are of the RTL before commit d01dfe0 (slice S24 and
-earlier, top T22 and earlier) wherever a row does not say new RTL.
+Rows that name S31 or T23, or say new RTL, are of the RTL frozen at
+commit d01dfe0; the others are of the RTL before it (slice S24 and
+earlier, top T22 and earlier). Slice figures marked S31 come from the
+slice's whole sign-off run on S31 with T23's feed points (`signoff run
+signoff/lsic_slice.toml -j 8 --record`), and top figures marked T23
+from the top's whole sign-off run on T23 (`signoff run
+signoff/lsic_top.toml -j 13 --record`), both recorded in
+runs/signoff.csv (runs/slice_s27_mend.rst, runs/top_t23.rst).
 
 The table gives each target of the statement of work against the latest
 measured figure and the run that gave it. The runs are recorded in
@@ -95,21 +97,21 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 |---|---|---|---|
 | Slice setup at SS, routed | WNS at least 0 | +51.3 ps (met), new RTL; S24 +50.7 ps, S23 -18.3 ps on 1 endpoint | S31 |
 | Slice hold at SS, TT and FF, routed | WNS at least 0 | -0.3 ps at SS, -16.5 ps at TT, -32.0 ps at FF, on 1, 35 and 284 endpoints, scan inputs of neighbouring flip-flops (open), new RTL; S24 -70.9, -70.9 and -70.2 ps in the tree's late south-west branch | S31 |
-| Top setup at SS, routed | WNS at least 0 | +51.6 ps, outputs included (met); T21b +50.8 ps; T15 -622.1 ps on 8 endpoints with a 30 um spine | T22 |
-| Top hold at SS, TT and FF, routed | WNS at least 0 | -21.6 ps at FF on 69 endpoints and -8.2 ps at TT on 2, all input ports (scan_in into the AXI registers, core4_req_addr into north station 4), both modes (open); T21b -1.7 ps at FF on 2 | T22 |
+| Top setup at SS, routed | WNS at least 0 | +22.4 ps, outputs included (met), l2_rsp_valid into the L2 port, new RTL; T22 +51.6 ps; T15 -622.1 ps on 8 endpoints with a 30 um spine | T23 |
+| Top hold at SS, TT and FF, routed | WNS at least 0 | -6.1 ps at FF on 51 endpoints, core request address inputs into the north stations, both modes (open); +29.8 ps at SS and +6.2 ps at TT (met), new RTL; T22 -21.6 ps at FF on 69 and -8.2 ps at TT on 2 | T23 |
 | North-station and L2-port clock arrival | within 30 ps of their mean | within 16.3 ps of the port registers' mean at SS and 16.0 ps at FF (met): the L2-port registers' mean 872.6 ps against the north stations' 873.7 ps at SS; sign-off's port skew passes (`make clock-skew` on T22's sign-off netlist and parasitics); T21b 16.7 and 19.7 ps | T22 |
 | Slice outline | 1.5:1, spine edge long, 52% starting utilization | 97.52 x 146.34 um (14,272 um2), 1.501:1, new RTL; S10 to S24 98.01 x 146.88 um | S31 |
-| Die, channels between rows | at most 10 um | 241.16 x 654.48 um (157,837 um2) with a 40.82 um spine channel, 2.70 um channels; 230.36 x 654.48 um (150,769 um2) at 30.02 um up to T19 | T20, T21b, T22; C2, T13 |
+| Die, channels between rows | at most 10 um | 240.19 x 653.94 um (157,071 um2) around S31's smaller slices, new RTL (T23); 241.16 x 654.48 um (157,837 um2) with a 40.82 um spine channel, 2.70 um channels (T20 to T22); 230.36 x 654.48 um (150,769 um2) at 30.02 um up to T19 | T23; T20, T21b, T22; C2, T13 |
 | Slice routing | no marker | 59 markers after 33 detailed route passes, 28 shorts between nets, at the pins of the translation memory u_xlate_way0 and the pin edge of bank 3 (open), new RTL; S24 15 markers, 4 shorts | S31 |
 | Slice static IR drop | 0.5% | VDD 0.67%, VSS 3.07%, worst at the tag ways, which get no VSS stack from the top's straps in T23's floorplan (open; the limit's macro power misstates the requirements), new RTL; S24 on T22's stacks 0.79% and 1.48% | S31 with T23's feed points |
 | Slice DRC and LVS | as the limits say | DRC 4 M4 and 1 V4 spacing markers at the router's markers, in the windows that the command samples (open); LVS 13 shorts, the router's (open), new RTL; S24 20 M4.AUX.3 bends and 3 shorts | S31 |
-| Top routing | no marker | none after 10 detailed route passes (met); T21b none after 7; T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T22 |
-| Top DRC and LVS | as the limits say | DRC and LVS pass, on the 330 of 1,650 windows that the command samples (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T22 |
-| Top static IR drop | 2% | VDD 0.718%, VSS 0.741% (met), with M8 straps every 7.2 um and M5 to M8 stacks of 8 cut rows; T21b 0.714% and 0.717%; T20 VSS 2.1481% at 10.8 um | T22 |
+| Top routing | no marker | none after 7 detailed route passes (met), new RTL (T23); T22 none after 10; T21b none after 7; T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T23, T22 |
+| Top DRC and LVS | as the limits say | LVS passes; DRC 422 M4 markers in the 330 of 1,650 sampled windows, all inside the slices at S31's own routing markers at its translation memory's pins (open), new RTL (T23); T22 DRC and LVS pass (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T23, T22 |
+| Top static IR drop | 2% | VDD 0.82%, VSS 0.81% (met), new RTL (T23); T22 0.718% and 0.741%, with M8 straps every 7.2 um and M5 to M8 stacks of 8 cut rows; T21b 0.714% and 0.717%; T20 VSS 2.1481% at 10.8 um | T23, T22 |
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup +50.7 ps at SS (the slice's own), +289.8 ps at FF; hold -25.2 ps at SS, -46.9 ps at FF (the slice alone -70.9 and -70.2 ps); shift: setup +1,194.0 ps, hold -25.2 and -46.9 ps; budgets exceeded in all eight contexts, 3 to 5 ports a slice at SS (the scan inputs), 27 to 143 at FF (open); T21b with S23 func hold -35.6 and -79.6 ps | `make flat-timing` on T22 with S24 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`), new RTL | top bench, workload, C31 |
 | Hit throughput, every slice | 102 Gb/s | 102.4 Gb/s (`hit_gbps`, `hit_gbps_min`), new RTL | both benches, workload, C31 |
-| SLVT share | at most 35% of cells | slice 7.8% (2,154 of 27,633 cells in S31's final netlist, new RTL; S24 8.1%, 2,308 of 28,558); the top's own 10.5% (3,598 of 34,127 cells in its final netlist; T21b 13.0%); with eight S24 slices 8.4% | S24, T22 |
+| SLVT share | at most 35% of cells | slice 7.8% (2,154 of 27,633 cells in S31's final netlist, new RTL; S24 8.1%, 2,308 of 28,558); the top's own 10.5% (3,598 of 34,127 cells in its final netlist; T21b 13.0%); with eight S24 slices 8.4% (T22; T23 not counted) | S31, T22 |
 | Slice size | about 24,000 cells | 24,844 cells after synthesis, new RTL (S10, S13: 25,427) | S30 and S31 |
 | Top's own size | about 16,000 cells | 20,848 cells after synthesis | C2 synthesis |
 | Mutants | 26 of 30 and 14 of 20 at each level | slice 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (new RTL) | C31 (commit fa132c3) |
@@ -120,57 +122,49 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 
 ## Open items
 
-- The layouts of the new RTL: slice S31 (commit 7411e5c) has a global
-  route with no overflow, and its detailed route was stopped after 11
-  passes with 199 markers; the top's flow of commit f60295a (AXI valids gated by
-  `rst_axi_n`, paths from the inputs repaired to 45 ps of hold margin on
-  global route) has not been run. Neither level has a GDS or a sign-off
-  run of the RTL at d01dfe0, and the figures below are S24's and T22's.
-- Slice hold and port skew (run S24): hold -70.9 ps at SS and TT and
-  -70.2 ps at FF on 2, 24 and 76 endpoints, port skew 79.8 ps at SS
-  against 62.5 ps on 3 registers. With the gates cloned, the gated
-  branches are local (S23's -82.3 ps on 304 endpoints came from them);
-  what is left is the tree's south-west second-level branch, whose wire
-  from the root buffer runs round the bank rows: its registers are
-  clocked 58 to 81 ps after the other three branches' at FF. The tree
-  builder balanced the four as straight wires; the global route sees
-  the detour. Pads on the early branches at global route
-  (flow/lsic_slice/clock_balance.tcl on branch s25, commit 959066b, not
-  merged) brought the four branch means within 21.8 ps at FF and 8.6 ps
-  at SS on S24's global route, but the routed trial S25 read hold
-  -90.7 ps on 650 endpoints (runs/slice_s24_gates.rst). Hold repair on global
-  route parasitics was tried and stopped (13 minutes, -23.9 ps left at
-  bank 3's write data). The earlier ECOs (`make slice-eco`, run E5;
-  `make slice-keep-eco`, run E8, runs/slice_e8_keep_wires.rst) stay
-  outside the chain to GDS.
-- Slice clock slew 78.5 ps at TT on 2 pins and electrical slew on 4 pins
-  at SS, worst 329.9 ps (run S24).
-- Slice routing, drc and lvs (run S24): 15 markers after the 33 detailed
-  route passes that the flow allows, 4 of them shorts between nets (3
-  lvs shorts), at the pin edges of banks 2 and 3 beside the new M4
-  patches; drc 20 M4 bends where the patches, 312 x 120 nm, meet the
-  fakeram pins of 96 nm that the slice's sign-off draws from the LEF.
-  Each such pin is now patched over its whole length (commit 86c3fda,
-  as trial S25, whose drc was clean in the sampled windows).
-- Slice IR drop at the north macros (review finding R9): VDD 0.79 %
-  and VSS 1.48 % against 0.5 % (run S24). The analysis takes each
+- Own checks on the new layouts: `make clock-skew`, `make
+  flat-timing`, `make flat-buses` and `make scan-check-top-final` have
+  not been run on T23 with S31; their figures below are T22's with S24.
+- Slice hold and port skew (run S31): hold -0.3 ps at SS, -16.5 ps at
+  TT and -32.0 ps at FF on 1, 35 and 284 endpoints, scan inputs of
+  neighbouring flip-flops whose capture leaf is late (the worst,
+  u_fetcher.lookup_line[21] SI, behind clkbuf_leaf_51 at 98.5 ps where
+  the launching leaf takes 28.5 ps at FF); port skew 74.4 ps at SS
+  against 62.5 ps on 268 of 1,481 registers, early ones
+  (u_fill.xlate_state[0] at 393.7 ps against a mean of 468.1 ps). The
+  repeater below the root took out S24's late south-west branch (S24:
+  -70.9 ps on 2, 24 and 76 endpoints). The threshold stage reads the
+  same -32.0 ps, and no hold repair runs on the routed slice: the
+  earlier ECOs (`make slice-eco`, run E5; `make slice-keep-eco`, run E8,
+  runs/slice_e8_keep_wires.rst) stay outside the chain to GDS.
+- Slice routing, drc and lvs (run S31): 59 markers after the 33
+  detailed route passes that the flow allows (S24: 15), 28 of them
+  shorts between nets (13 lvs shorts), all at two pin edges: the
+  translation memory u_xlate_way0 (its output word beside its supply
+  pins) and bank 3; drc 4 M4 and 1 V4 spacing markers at the same
+  places. S24's M4.AUX.3 bends are gone with the patches over the
+  whole pin length (commit 86c3fda). A route mend that routes the
+  named nets again around the kept wires (`make slice-mend`) stopped
+  in the router's pin access in both forms tried, and stays outside the
+  chain (runs/slice_s27_mend.rst).
+- Slice IR drop at the north macros (review finding R9): VDD 0.67 %
+  and VSS 3.07 % against 0.5 % (run S31, S24 0.79 % and 1.48 %). The
+  feed points are the top's own via stacks over slice 0 (`make
+  slice-ir-sources` on T23's floorplan: 327 on VDD and 336 on VSS).
+  S31's die follows the new RTL's synthesized area and is 0.5 um
+  narrower and shorter than S24's, and the macro grids' VSS straps over
+  the tag ways no longer meet the top's straps, so the tag ways get no
+  VSS stack; no trial has been run. The analysis also takes each
   fakeram at its view's own 2.28 mW plus the limits' figure, so a tag
-  way counts 2.9 mW where the statement of work takes 0.6 mW. Its feed
-  points are the top's own via stacks over slice 0 (`make
-  slice-ir-sources` on T22's floorplan: 327 on VDD and 353 on VSS).
-  Since S24 every M5 strap of the slice, the macro grids' included, is
-  a pin of its abstract, so the top's stacks land over the banks too
-  (on T21b's floorplan, with pins on the core grid's straps only: 153
-  and 170 stacks, 9.65 % and 9.40 %).
-- Top timing (run T22): hold -21.6 ps at FF on 69 endpoints and
-  -8.2 ps at TT on 2, all input ports (scan_in into the AXI registers'
-  scan inputs and the reset synchronizer, core4_req_addr into north
-  station 4), timed from the port registers' mean clock arrival. The
-  threshold swap stage's extraction read them at -2.9 ps before and
-  +1.0 ps after its hold pass (T21b: +15.0 ps in the flow, -1.7 ps at
-  sign-off). The flow now repairs the paths from the inputs again to
-  45 ps of margin on global route (`TOP_INPUT_HOLD_MARGIN`), not yet
-  run. Electrical slew on 1 pin just over 320 ps at SS.
+  way counts 2.9 mW where the statement of work takes 0.6 mW.
+- Top timing (run T23): hold -6.1 ps at FF on 51 endpoints in both
+  modes, all core request address inputs into the north stations'
+  registers (core1_req_addr[26] into u_north1, core0_req_addr[15] into
+  u_north0), timed from the port registers' mean clock arrival. The
+  flow's second hold repair on the paths from the inputs
+  (`TOP_INPUT_HOLD_MARGIN`, 45 ps) reached +37.5 ps on global route
+  parasitics (T22 without it: -21.6 ps at FF on 69 and -8.2 ps at TT).
+  Electrical slew on 3 pins at SS, worst 349.1 ps at u_row0/_1631_/Y.
 - Flat timing (`make flat-timing` on T22's and S24's sign-off
   netlists and parasitics): func setup +50.7 ps at the slow corner;
   hold -25.2 ps at the slow corner and -46.9 ps at the fast one; the
