@@ -25,8 +25,8 @@ lsic_top,bench_hit_latency_s4,12
 lsic_top,bench_hit_latency_s5,12
 lsic_top,bench_hit_latency_s6,12
 lsic_top,bench_hit_latency_s7,12
-lsic_top,bench_window_end_ns,3535.4
-lsic_top,bench_window_start_ns,1966.6
+lsic_top,bench_window_end_ns,3914.1
+lsic_top,bench_window_start_ns,2345.4
 lsic_top,cell_area_um2,6274.24
 lsic_top,core_area_um2,153227
 lsic_top,die_area_um2,157071

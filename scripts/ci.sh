@@ -36,7 +36,7 @@ cases_current() {
 # function at both levels
 step cases-current   cases_current
 step slice-function  signoff run signoff/lsic_slice.toml --only lock,design,bench,mutants,coverage --out "$out/slice_function"
-step top-function    signoff run signoff/lsic_top.toml   --only lock,design,bench,mutants,coverage --out "$out/top_function"
+step top-function    signoff run signoff/lsic_top.toml   --only lock,design,bench,mutants,coverage,faults --out "$out/top_function"
 step directed        make fill-once-check slice-directed-check top-directed-check
 
 # slice through global placement

@@ -82,3 +82,9 @@ reason = "every register is a whole 32-bit word, so the byte offset is not decod
 what   = "constant_output"
 names  = ["axi_bresp", "axi_rresp"]
 reason = "every access is answered OKAY"
+
+# A row station that resets its event pulses to 1 adds a count to each
+# even slice's hit counter after every core reset
+[[fault]]
+patch = "tests/faults/row_event_reset.patch"
+fails = "bench"

@@ -1167,6 +1167,15 @@ module lsic_top_tb;
     return ADDRESS_COUNT + 12'(16 * slice + 4 * event_number);
   endfunction
 
+  function automatic string event_name(input int event_number);
+    case (event_number)
+      EVENT_HIT:        return "hit";
+      EVENT_MISS:       return "miss";
+      EVENT_INDEX_MISS: return "index miss";
+      default:          return "bundle";
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------
   // Sequence helpers
   // ---------------------------------------------------------------
@@ -1312,6 +1321,43 @@ module lsic_top_tb;
         fail($sformatf("slice %0d: index-miss counter %0d, expected %0d",
                        s, value, index_expected[s]));
     end
+  endtask
+
+  // every core holds or has used its first request credit
+  task automatic wait_first_credits(input longint limit);
+    bit     credited;
+    longint start;
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      credited = 1'b1;
+      for (int s = 0; s < CORES; s++)
+        if (agent_credits[s] == 0 && agent_requests[s] == 0)
+          credited = 1'b0;
+    end while (!credited && cycle - start < limit);
+    if (!credited)
+      fail("cores: no first request credit after the core reset");
+  endtask
+
+  task automatic hold_l2_answers(input bit hold);
+    for (int s = 0; s < CORES; s++)
+      l2_hold[s] = hold;
+  endtask
+
+  // No lookup can hit, no line fill can open and no bundle can leave before
+  // a translation is installed, so every counter must read zero while the
+  // L2 answers are held. The caller holds them from before the core reset
+  // ends, with every slice enabled.
+  task automatic check_counters_cleared(input string step);
+    logic [31:0] value;
+    wait_first_credits(200);
+    for (int s = 0; s < CORES; s++)
+      for (int k = 0; k < 4; k++) begin
+        axi_read(counter_address(s, k), value);
+        if (value != 32'd0)
+          fail($sformatf("slice %0d: counter %0d (%s) reads %0d %s, expected 0",
+                         s, k, event_name(k), value, step));
+      end
   endtask
 
   // ---------------------------------------------------------------
@@ -1540,8 +1586,6 @@ module lsic_top_tb;
 
   // core reset alone in mid-traffic
   task automatic run_core_reset;
-    logic [31:0] value;
-
     l2_latency_min = 0;
     l2_latency_max = 30;
     wait_cycles(350);
@@ -1553,11 +1597,10 @@ module lsic_top_tb;
     axi_expect(ADDRESS_STATUS, 32'd0, 32'h0000_0001);
     axi_expect(ADDRESS_ID, ID_VALUE);
     release_barrier(8'hFF);
+    hold_l2_answers(1'b1);
     core_reset_end();
-
-    axi_read(counter_address(1, EVENT_HIT), value);
-    if (value > 32'd1000)
-      fail($sformatf("slice 1: hit counter %h after a write during the core reset", value));
+    check_counters_cleared("after the core reset in mid-traffic");
+    hold_l2_answers(1'b0);
 
     wait_parked(8'hFF, 8000, "streams after the core reset");
     for (int s = 0; s < CORES; s++)
@@ -1875,8 +1918,11 @@ module lsic_top_tb;
     $display("FILL_BUFFERS %0d", fill_buffers);
     @(posedge clk_core);
     #(period_ns * 0.3);
+    hold_l2_answers(1'b1);
     rst_core_n = 1'b1;
     wait_cycles(4);
+    check_counters_cleared("after the first core reset");
+    hold_l2_answers(1'b0);
 
     if (test_name == "workload")
       run_workload();
