@@ -1,5 +1,5 @@
 # -------------------------------------------------------------------
-# checks.mk  Reset, scan, flat timing and clock skew checks
+# checks.mk  Reset, scan, deck, flat timing and skew checks
 # -------------------------------------------------------------------
 
 OWN_CHECKS := $(CURDIR)/build/own_checks
@@ -58,6 +58,17 @@ top-directed-check:
 .PHONY: test-gds-unique-vias
 test-gds-unique-vias:
 	$(PYTHON_EXE) tests/gds_unique_vias_test.py $(OWN_CHECKS)/gds_unique_vias
+
+# ===================================================================
+# Wire gap deck
+# ===================================================================
+
+# Sign-off runs rules/wire_gaps.drc on each level's whole GDS. Each of
+# its rules must mark one faulty pair of shapes and leave the legal
+# pair beside it unmarked.
+.PHONY: test-wire-gaps
+test-wire-gaps:
+	$(PYTHON_EXE) tests/wire_gaps_test.py $(OWN_CHECKS)/wire_gaps
 
 # ===================================================================
 # Scan shift simulation, placed netlists

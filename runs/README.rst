@@ -105,6 +105,8 @@ S31     slice  GDS             +51.3     0            -32   0         59     97.
 C32     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 C33     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 T23     top    GDS             +22.4     0            -6    0         0      240.2 x 653.9     top_t23.rst
+G1      gcd    GDS             -         -            -     -         -      -                 slice_s31_wire_gaps.rst
+D1      slice  wire gap deck   -         -            -     -         8      97.5 x 146.3      slice_s31_wire_gaps.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -276,4 +278,10 @@ steps passed in 26.6 minutes. C33 is CI on a clean clone of commit
 81064a9, beside T23's flow: eleven of eleven steps passed in 27.5
 minutes. T23 is the top from its views on S31 (flow of commit
 f60295a, built by make at commit c2c9063); its figures are from its
-whole sign-off run (runs/signoff.csv), hold at the fast corner.
+whole sign-off run (runs/signoff.csv), hold at the fast corner. G1 is
+the flow's stock gcd design on asap7, as installed, at 4 threads, on
+which the rules of the own wire gap deck were chosen: a rule that this
+stock block breaks is left out. D1
+is that deck (rules/wire_gaps.drc) on S31 rebuilt by make from the
+files of commit 1851c2a on a new machine (59 markers after 33 passes,
+as S31); its DRC column counts the deck's markers.

@@ -45,6 +45,7 @@ step floorplan-check make floorplan-check
 step floorplan-bad   make test-floorplan-check
 step slice-early     make slice-early CI_OUT="$out/slice_early"
 step gds-vias        make test-gds-unique-vias
+step wire-gaps       make test-wire-gaps
 
 # top synthesis and its constraints
 step top-synth       make top-synth SLICE_VIEW_STAGE=place

@@ -12,6 +12,12 @@ synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
+# Routing-layer gaps at short edges and corners, and short pieces, over
+# the whole die: the kit deck measures spacing per polygon and samples
+# windows of a large die
+[decks]
+own = ["rules/wire_gaps.drc"]
+
 # slice port budgets: one row-station register on the top side of every
 # port, 300 ps of each path outside the slice
 [[timing.port]]

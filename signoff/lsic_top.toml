@@ -16,6 +16,12 @@ synth = "build/lsic_top/results/asap7/lsic_top/base/1_2_yosys.v"
 odb   = "build/lsic_top/results/asap7/lsic_top/base/6_final.odb"
 gds   = "build/lsic_top/results/asap7/lsic_top/base/6_final.gds"
 
+# Routing-layer gaps at short edges and corners, and short pieces, over
+# the whole die: the kit deck measures spacing per polygon and samples
+# windows of a large die
+[decks]
+own = ["rules/wire_gaps.drc"]
+
 # scan, clock, reset and test ports in both modes, and every port in
 # shift mode, where the locked port budgets do not apply
 [[timing.port]]

@@ -28,8 +28,11 @@ S31 and top T23, each with a recorded whole sign-off run
   scan inputs behind a late leaf; port skew 74.4 ps at SS on 268
   registers; 59 routing markers, 28 of them shorts (13 lvs shorts), at
   the pins of the translation memory u_xlate_way0 and of bank 3, with
-  4 M4 and 1 V4 drc markers there; drop VDD 0.67 % and VSS 3.07 % on
-  T23's feed points, the tag ways getting no VSS stack.
+  4 M4 and 1 V4 drc markers there in the kit deck's windows; the own
+  wire gap deck finds an M3 gap of 2 nm, 4 M4 gaps and a 40 nm M4 piece
+  at the same places (run D1, runs/slice_s31_wire_gaps.rst); drop VDD
+  0.67 % and VSS 3.07 % on T23's feed points, the tag ways getting no
+  VSS stack.
 - Top T23 (on S31; runs/top_t23.rst): SIGNOFF FAIL with 23 checks passed, failed only on drc, whose markers lie inside the slices at S31's own routing markers (a pending row was added after the run, and the run was not repeated). Setup met; hold
   -6.1 ps at FF on 51 core request address inputs into the north
   stations (T22: -21.6 ps on 69 and -8.2 ps at TT), TT and SS met;
@@ -104,7 +107,7 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 | Die, channels between rows | at most 10 um | 240.19 x 653.94 um (157,071 um2) around S31's smaller slices, new RTL (T23); 241.16 x 654.48 um (157,837 um2) with a 40.82 um spine channel, 2.70 um channels (T20 to T22); 230.36 x 654.48 um (150,769 um2) at 30.02 um up to T19 | T23; T20, T21b, T22; C2, T13 |
 | Slice routing | no marker | 59 markers after 33 detailed route passes, 28 shorts between nets, at the pins of the translation memory u_xlate_way0 and the pin edge of bank 3 (open), new RTL; S24 15 markers, 4 shorts | S31 |
 | Slice static IR drop | 0.5% | VDD 0.67%, VSS 3.07%, worst at the tag ways, which get no VSS stack from the top's straps in T23's floorplan (open; the limit's macro power misstates the requirements), new RTL; S24 on T22's stacks 0.79% and 1.48% | S31 with T23's feed points |
-| Slice DRC and LVS | as the limits say | DRC 4 M4 and 1 V4 spacing markers at the router's markers, in the windows that the command samples (open); LVS 13 shorts, the router's (open), new RTL; S24 20 M4.AUX.3 bends and 3 shorts | S31 |
+| Slice DRC and LVS | as the limits say | DRC 4 M4 and 1 V4 spacing markers at the router's markers, in the windows that the command samples (open); the own wire gap deck on the whole die: 1 M3 gap of 2 nm between two wire ends (M3.S.1, M3.S.4-5), 4 M4 gaps under 24 nm and one M4 piece of 40 nm (W.5), all at the router's markers (open); LVS 13 shorts, the router's (open), new RTL; S24 20 M4.AUX.3 bends and 3 shorts | S31; D1 |
 | Top routing | no marker | none after 7 detailed route passes (met), new RTL (T23); T22 none after 10; T21b none after 7; T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T23, T22 |
 | Top DRC and LVS | as the limits say | LVS passes; DRC 422 M4 markers in the 330 of 1,650 sampled windows, all inside the slices at S31's own routing markers at its translation memory's pins (open), new RTL (T23); T22 DRC and LVS pass (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T23, T22 |
 | Top static IR drop | 2% | VDD 0.82%, VSS 0.81% (met), new RTL (T23); T22 0.718% and 0.741%, with M8 straps every 7.2 um and M5 to M8 stacks of 8 cut rows; T21b 0.714% and 0.717%; T20 VSS 2.1481% at 10.8 um | T23, T22 |
@@ -146,7 +149,12 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
   whole pin length (commit 86c3fda). A route mend that routes the
   named nets again around the kept wires (`make slice-mend`) stopped
   in the router's pin access in both forms tried, and stays outside the
-  chain (runs/slice_s27_mend.rst).
+  chain (runs/slice_s27_mend.rst). The own wire gap deck finds two
+  faults there that the kit deck does not report (run D1): the
+  line ends of _02738_ and net3301 2 nm apart on M3 at (77.12, 98.25)
+  um, and an M4 piece of 40 nm on _18977_ at (75.12, 119.20) um, which
+  the fakeram's 24 nm LEF pin beside it would widen to 45 nm in a GDS
+  that held the memory's layout.
 - Slice IR drop at the north macros (review finding R9): VDD 0.67 %
   and VSS 3.07 % against 0.5 % (run S31, S24 0.79 % and 1.48 %). The
   feed points are the top's own via stacks over slice 0 (`make
@@ -182,6 +190,14 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
   grant). Each is rewritten or reloaded before anything reads it, so none
   has an effect at the ports. Slice 2 and top 91, 100 and 102 are caught
   since the faults, victim, index and invalidate runs were extended.
+- Top bench gaps, listed and not yet tested: hit counters are checked
+  exactly only after a reset (as zero), and as a lower bound after
+  traffic; the index-miss counter is checked exactly only in the
+  workload and index runs; only two of the 32 counters are read while
+  the core reset is held; a counter write during events (the load two
+  core cycles after the write is taken, dropping that cycle's event)
+  and counter wrap are not tested; STATUS bit 0 is checked after a core
+  reset only in the registers and core_reset runs.
 
 ## Tools
 
@@ -191,14 +207,29 @@ Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff`
 command, which is the project's sign-off. Only its SIGNOFF PASS counts as
 signed off.
 
+The kit deck that sign-off's drc runs drops every M1 to M3 spacing
+marker that touches both an edge of 36 nm or less and a longer one, so
+it never reports a gap at a routed wire's end, and on a large die it
+reads a sample of windows (36 of the slice's 150). This is listed as a
+`tool:` row (`wire_gaps:kit-deck` in signoff/pending). The project's
+own deck rules/wire_gaps.drc stands in: sign-off runs it on each
+level's whole GDS (`decks.own`), and `make test-wire-gaps` runs it on
+faulty and legal shapes. It measures M2 and M3 gaps by the lengths of
+the two facing edges, and M4 to M7 gaps in every direction and pieces
+along the track. It leaves out the 25 nm rule between a short and a
+long edge, which the flow's stock gcd design breaks 8 times at its via
+pads (run G1).
+
 ## Use
 
 `make ci` is the test command. It checks that the generated test cases are
 current, runs `signoff run --only lock,design,bench,mutants,coverage` at
-both levels and the directed bench runs (`make fill-once-check
+both levels (with `faults` at the top, whose planted row-station fault
+the bench must catch) and the directed bench runs (`make fill-once-check
 slice-directed-check top-directed-check`), the slice flow through global placement with its placed
 checks, the floorplan check and its failure on a bad input, the test of the
-GDS via renaming (`make test-gds-unique-vias`), and
+GDS via renaming (`make test-gds-unique-vias`), the test of the wire gap
+deck (`make test-wire-gaps`), and
 `signoff run --early` on the placed slice and on the top's synthesized
 netlist, whose slice views then come from the placed slice
 (`SLICE_VIEW_STAGE=place`). It prints a pass and fail count.
@@ -223,6 +254,7 @@ netlist, whose slice views then come from the placed slice
 | `make scan-si-proof`, `make test-scan-si-proof` | the premises of the top's setup false paths into SI (constraints/lsic_top_scan.sdc) on the sign-off runs' final netlists: SE is the constant 0 on every scan flip-flop in the functional mode, and no SDFH next state depends on SI when SE is 0; the test runs it in shift mode, where SE is 1, and must fail |
 | `make flat-buses` | worst flat setup slack of each spine bus, for the bus plan's slack table |
 | `make signoff` | both levels to GDS, `signoff run` at each, and the project's own checks; it has not been run whole (its steps were run one by one) |
+| `make test-wire-gaps` | the wire gap deck (rules/wire_gaps.drc) on a small layout: each of its rules must mark one faulty pair of shapes and leave the legal pair beside it unmarked |
 | `make test-reset-x-check`, `test-scan-check-slice`, `test-floorplan-check`, `test-flat-timing`, `test-clock-skew`, `test-scan-si-proof` | each own check on its bad input, which must fail |
 
 Stages are redone only when the content of their inputs changes. The
@@ -240,5 +272,6 @@ Stages are redone only when the content of their inputs changes. The
 | constraints/ | SDC of both levels for the modes `func` and `shift` |
 | flow/ | synthesis, scan, floorplan, power grid and placement scripts on ORFS |
 | signoff/ | sign-off configuration of both levels and the specification's locked limits |
+| rules/ | the project's own KLayout deck, run by sign-off's drc beside the kit's |
 | doc/ | the specification, the interface specification and the review findings |
 | runs/ | the run table, run records and layout pictures |
