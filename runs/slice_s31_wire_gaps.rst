@@ -86,6 +86,20 @@ SIGNOFF OPEN, 23 passed, open on routing, ir, drc, lvs, slack and
 clocks, and its record check found all 17 figures within 2 % of
 runs/signoff.csv.
 
+Results on T23
+--------------
+
+T23 was rebuilt by make on the rebuilt S31 (detailed route 0 markers
+after its passes, as before), and the top's whole sign-off run
+(``signoff run signoff/lsic_top.toml -j 13``, 1,603 s for drc) gave
+SIGNOFF FAIL, 25 passed, failed on drc alone. The deck ran in deep
+mode and reported the slice cell's same 8 markers once, in the cell
+that all eight slice copies share, and none in the top's own wiring or
+where it meets the slices. The kit deck's windows gave T23's M4
+markers (6 M4.AUX.3, 6 M4.S.1, 404 M4.S.2, 6 M4.W.5), and every other
+figure and open item equals T23's (record 29 of 29 within 2 %). The
+four own items now have pending rows at the top as well.
+
 Not done
 --------
 

@@ -33,7 +33,7 @@ S31 and top T23, each with a recorded whole sign-off run
   at the same places (run D1, runs/slice_s31_wire_gaps.rst); drop VDD
   0.67 % and VSS 3.07 % on T23's feed points, the tag ways getting no
   VSS stack.
-- Top T23 (on S31; runs/top_t23.rst): SIGNOFF FAIL with 23 checks passed, failed only on drc, whose markers lie inside the slices at S31's own routing markers (a pending row was added after the run, and the run was not repeated). Setup met; hold
+- Top T23 (on S31; runs/top_t23.rst): SIGNOFF FAIL with 23 checks passed, failed only on drc, whose markers lie inside the slices at S31's own routing markers (a pending row was added after the run). A second whole run on T23 rebuilt by make, with the own wire gap deck and the bench's new counter check, gave SIGNOFF FAIL with 25 passed, again only on drc: the deck's 8 markers in the slice cell, for which pending rows were added after it (runs/slice_s31_wire_gaps.rst). Setup met; hold
   -6.1 ps at FF on 51 core request address inputs into the north
   stations (T22: -21.6 ps on 69 and -8.2 ps at TT), TT and SS met;
   electrical slew on 3 pins at SS, worst 349.1 ps; clock slew and port
@@ -109,7 +109,7 @@ runs/signoff.csv (runs/slice_s24_gates.rst, runs/top_t22.rst).
 | Slice static IR drop | 0.5% | VDD 0.67%, VSS 3.07%, worst at the tag ways, which get no VSS stack from the top's straps in T23's floorplan (open; the limit's macro power misstates the requirements), new RTL; S24 on T22's stacks 0.79% and 1.48% | S31 with T23's feed points |
 | Slice DRC and LVS | as the limits say | DRC 4 M4 and 1 V4 spacing markers at the router's markers, in the windows that the command samples (open); the own wire gap deck on the whole die: 1 M3 gap of 2 nm between two wire ends (M3.S.1, M3.S.4-5), 4 M4 gaps under 24 nm and one M4 piece of 40 nm (W.5), all at the router's markers (open); LVS 13 shorts, the router's (open), new RTL; S24 20 M4.AUX.3 bends and 3 shorts | S31; D1 |
 | Top routing | no marker | none after 7 detailed route passes (met), new RTL (T23); T22 none after 10; T21b none after 7; T15 94 markers and 24 shorts where the slices' pins enter a 30 um spine | T23, T22 |
-| Top DRC and LVS | as the limits say | LVS passes; DRC 422 M4 markers in the 330 of 1,650 sampled windows, all inside the slices at S31's own routing markers at its translation memory's pins (open), new RTL (T23); T22 DRC and LVS pass (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T23, T22 |
+| Top DRC and LVS | as the limits say | LVS passes; DRC 422 M4 markers in the 330 of 1,650 sampled windows, all inside the slices at S31's own routing markers at its translation memory's pins (open); the own wire gap deck finds the slice cell's 8 markers (D1) and none in the top's own wiring (open), new RTL (T23); T22 DRC and LVS pass (met); T21b 3,449 markers in 2 rules inside the slices, M4 heights of 96 nm at the slice's macro-grid vias | T23, T22 |
 | Top static IR drop | 2% | VDD 0.82%, VSS 0.81% (met), new RTL (T23); T22 0.718% and 0.741%, with M8 straps every 7.2 um and M5 to M8 stacks of 8 cut rows; T21b 0.714% and 0.717%; T20 VSS 2.1481% at 10.8 um | T23, T22 |
 | Flat timing, both levels | WNS at least 0, slice port budgets in all eight contexts | func: setup +50.7 ps at SS (the slice's own), +289.8 ps at FF; hold -25.2 ps at SS, -46.9 ps at FF (the slice alone -70.9 and -70.2 ps); shift: setup +1,194.0 ps, hold -25.2 and -46.9 ps; budgets exceeded in all eight contexts, 3 to 5 ports a slice at SS (the scan inputs), 27 to 143 at FF (open); T21b with S23 func hold -35.6 and -79.6 ps | `make flat-timing` on T22 with S24 slices |
 | Hit latency, all eight slices | at most 13 cycles, all equal | 12 cycles on every slice (`hit_latency_s0` to `_s7`), new RTL | top bench, workload, C31 |
