@@ -108,6 +108,7 @@ T23     top    GDS             +22.4     0            -6    0         0      240
 G1      gcd    GDS             -         -            -     -         -      -                 slice_s31_wire_gaps.rst
 D1      slice  wire gap deck   -         -            -     -         8      97.5 x 146.3      slice_s31_wire_gaps.rst
 C34     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
+C35     both   CI checks       -         -            -     -         -      -                 ci_c1.rst
 ======  =====  ==============  ========  ===========  ====  ========  =====  ================  =============================
 
 Runs S1 to S7 and T1 to T6 used ``FILL_BUFFERS`` = 2. Run C1 is the CI's
@@ -288,4 +289,6 @@ files of commit 1851c2a on a new machine (59 markers after 33 passes,
 as S31); its DRC column counts the deck's markers. C34 is CI on a clean
 clone of commit fe04aac, with the faults check at the top and the wire
 gap deck's test as a step of its own, beside the top's flow: twelve of
-twelve steps passed in 19.2 minutes.
+twelve steps passed in 19.2 minutes. C35 is CI on a clean clone of
+commit d6a4b28, beside the top's drc run: twelve of twelve steps passed
+in 17.8 minutes.

@@ -98,7 +98,9 @@ that all eight slice copies share, and none in the top's own wiring or
 where it meets the slices. The kit deck's windows gave T23's M4
 markers (6 M4.AUX.3, 6 M4.S.1, 404 M4.S.2, 6 M4.W.5), and every other
 figure and open item equals T23's (record 29 of 29 within 2 %). The
-four own items now have pending rows at the top as well.
+four own items now have pending rows at the top as well, and a drc
+run that followed (``signoff run signoff/lsic_top.toml -j 7 --only
+drc``, 2,254 s) read drc as OPEN, each failing item under its row.
 
 Not done
 --------

@@ -33,7 +33,7 @@ S31 and top T23, each with a recorded whole sign-off run
   at the same places (run D1, runs/slice_s31_wire_gaps.rst); drop VDD
   0.67 % and VSS 3.07 % on T23's feed points, the tag ways getting no
   VSS stack.
-- Top T23 (on S31; runs/top_t23.rst): SIGNOFF FAIL with 23 checks passed, failed only on drc, whose markers lie inside the slices at S31's own routing markers (a pending row was added after the run). A second whole run on T23 rebuilt by make, with the own wire gap deck and the bench's new counter check, gave SIGNOFF FAIL with 25 passed, again only on drc: the deck's 8 markers in the slice cell, for which pending rows were added after it (runs/slice_s31_wire_gaps.rst). Setup met; hold
+- Top T23 (on S31; runs/top_t23.rst): SIGNOFF FAIL with 23 checks passed, failed only on drc, whose markers lie inside the slices at S31's own routing markers (a pending row was added after the run). A second whole run on T23 rebuilt by make, with the own wire gap deck and the bench's new counter check, gave SIGNOFF FAIL with 25 passed, again only on drc: the deck's 8 markers in the slice cell, for which pending rows were added after it; a drc run that followed read drc as OPEN (runs/slice_s31_wire_gaps.rst). Setup met; hold
   -6.1 ps at FF on 51 core request address inputs into the north
   stations (T22: -21.6 ps on 69 and -8.2 ps at TT), TT and SS met;
   electrical slew on 3 pins at SS, worst 349.1 ps; clock slew and port
